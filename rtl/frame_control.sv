@@ -1,0 +1,381 @@
+module frame_control #(
+  parameter int unsigned LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // pixel buffer read side
+  input  logic                   rx_link_open,
+  input  logic                   fifo_valid,
+  output logic                   fifo_ready,
+  input  logic [128:0]           fifo_data,
+
+  // beat commands
+  output logic                   command_valid,
+  input  logic                   command_ready,
+  output cpr_pkg::beat_command_t command,
+
+  // frame trigger
+  input  logic                   frame_trigger,
+
+  // calibration mailbox
+  output logic                   mailbox_valid,
+  output logic                   mailbox_write,
+  output logic [11:0]            mailbox_pixel,
+  output logic [31:0]            mailbox_write_data,
+  input  logic                   mailbox_done,
+  input  logic [31:0]            mailbox_read_data,
+
+  // cluster queue
+  input  logic                   marker_passed,
+  input  logic [2:0]             accepted_count,
+  input  logic [2:0]             rejected_count,
+
+  // spectrum readout
+  output logic                   clear_start,
+  input  logic                   clear_done,
+  output logic                   readout_start,
+  output logic [15:0]            readout_number,
+  output logic [15:0]            readout_frame,
+  input  logic                   readout_busy,
+  input  logic                   readout_done,
+
+  // core bridge
+  input  logic                   commit_pending,
+  input  cpr_pkg::settings_t     pending_settings,
+  output logic                   commit_take,
+  input  logic                   readout_pending,
+  output logic                   readout_take,
+  output logic                   readout_complete,
+  input  logic                   cal_pending,
+  input  logic                   cal_pending_write,
+  input  logic [11:0]            cal_pending_pixel,
+  input  logic [31:0]            cal_pending_data,
+  output logic                   cal_take,
+  output logic                   cal_complete,
+  output logic [31:0]            cal_complete_data,
+  output logic [15:0]            status_frame_count,
+  output logic [15:0]            status_commit_frame,
+  output logic [15:0]            status_dropped_beats,
+  output logic [31:0]            status_cluster_count,
+  output logic [31:0]            status_reject_count,
+  output logic [15:0]            status_readout_count,
+  output logic                   status_clear_done
+);
+
+  import cpr_pkg::*;
+
+  localparam settings_t SETTINGS_RESET = '{
+    seed_threshold: 16'h0100,
+    pileup_limit:   16'h0400,
+    bin_offset:     20'h0_0000,
+    bin_shift:      4'h4
+  };
+
+  // the wait counts 6 down to 0 after marker_passed, which puts readout_start
+  // 8 cycles after it
+  localparam logic [2:0] READOUT_DELAY = 3'd6;
+
+  typedef enum logic [2:0] {
+    READOUT_IDLE,
+    READOUT_MARKER,
+    READOUT_PASS,
+    READOUT_WAIT,
+    READOUT_RUN
+  } readout_state_t;
+
+  logic            trigger_sample;
+  logic            trigger_previous;
+  logic            trigger;
+
+  logic            clear_issued;
+  logic            clear_complete;
+
+  logic            frame_active;
+  logic [8:0]      beat_index;
+  logic            flush_active;
+  logic [3:0]      flush_index;
+  logic [15:0]     frame_number;
+  logic [15:0]     current_frame;
+  settings_t       active_settings;
+  settings_t       frame_settings;
+
+  logic            command_free;
+  logic            intake_open;
+  logic            first_beat;
+  logic            abort_needed;
+  logic            marker_waiting;
+  logic            cal_idle;
+  logic            beat_slot;
+  logic            read_pixel;
+  logic            read_first;
+  logic            drop_beat;
+  logic            issue_flush;
+  logic            issue_abort;
+  logic            issue_marker;
+  logic            issue_command;
+  logic            pixel_in_register;
+  beat_command_t   command_next;
+
+  readout_state_t  readout_state;
+  logic [2:0]      readout_delay;
+
+  logic [2:0]      accepted_sample;
+  logic [2:0]      rejected_sample;
+  logic [15:0]     commit_frame;
+  logic [15:0]     dropped_beats;
+  logic [31:0]     cluster_count;
+  logic [31:0]     reject_count;
+  logic [15:0]     readout_count;
+
+  // trigger edge
+  // both flops leave reset at 1, so a trigger held high through a core reset
+  // is not seen when the reset ends.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_sample <= 1'b1;
+      trigger_previous <= 1'b1;
+    end else begin
+      trigger_sample <= frame_trigger;
+      trigger_previous <= trigger_sample;
+    end
+  end
+
+  assign trigger = trigger_sample & ~trigger_previous;
+
+  // bin clear after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_issued <= 1'b0;
+      clear_start <= 1'b0;
+      clear_complete <= 1'b0;
+    end else begin
+      clear_issued <= 1'b1;
+      clear_start <= ~clear_issued;
+      if (clear_issued && !clear_start && clear_done) begin
+        clear_complete <= 1'b1;
+      end
+    end
+  end
+
+  // intake decisions
+  assign command_free = ~command_valid | command_ready;
+  assign intake_open = clear_complete & rx_link_open;
+  assign first_beat = fifo_valid & fifo_data[128];
+  assign abort_needed = frame_active & (~rx_link_open | first_beat);
+  assign marker_waiting = readout_state == READOUT_MARKER;
+  assign cal_idle = ~cal_pending & ~mailbox_valid;
+
+  assign issue_flush = command_free & flush_active;
+  assign issue_abort = command_free & ~flush_active & abort_needed;
+  assign issue_marker = command_free & ~flush_active & ~abort_needed & marker_waiting;
+  assign beat_slot = command_free & ~flush_active & ~abort_needed & ~marker_waiting
+                   & intake_open & fifo_valid;
+  assign read_pixel = beat_slot & frame_active;
+  assign read_first = beat_slot & ~frame_active & fifo_data[128] & cal_idle & ~trigger;
+  assign drop_beat = intake_open & fifo_valid & ~frame_active & ~fifo_data[128];
+  assign issue_command = issue_flush | issue_abort | issue_marker | read_pixel | read_first;
+
+  assign fifo_ready = read_pixel | read_first | drop_beat;
+
+  // next command
+  always_comb begin
+    command_next = '0;
+    command_next.frame = current_frame;
+    command_next.settings = frame_settings;
+    if (flush_active) begin
+      command_next.kind = COMMAND_FLUSH;
+      command_next.row = flush_index[3] ? 7'd65 : 7'd64;
+      command_next.beat = flush_index[3] ? 3'd0 : flush_index[2:0];
+    end else if (abort_needed) begin
+      command_next.kind = COMMAND_ABORT;
+    end else if (marker_waiting) begin
+      command_next.kind = COMMAND_MARKER;
+    end else begin
+      command_next.kind = COMMAND_PIXEL;
+      command_next.pixels = fifo_data[127:0];
+      if (frame_active) begin
+        command_next.row = {1'b0, beat_index[8:3]};
+        command_next.beat = beat_index[2:0];
+      end else begin
+        command_next.frame = frame_number;
+        command_next.settings = active_settings;
+      end
+    end
+  end
+
+  // command register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      command <= '0;
+    end else if (command_free) begin
+      command_valid <= issue_command;
+      if (issue_command) begin
+        command <= command_next;
+      end
+    end
+  end
+
+  // frame sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_active <= 1'b0;
+      beat_index <= '0;
+      flush_active <= 1'b0;
+      flush_index <= '0;
+      frame_number <= '0;
+      current_frame <= '0;
+      frame_settings <= SETTINGS_RESET;
+    end else begin
+      if (read_first) begin
+        frame_active <= 1'b1;
+        beat_index <= 9'd1;
+        frame_number <= frame_number + 16'd1;
+        current_frame <= frame_number;
+        frame_settings <= active_settings;
+      end else if (read_pixel) begin
+        beat_index <= beat_index + 9'd1;
+        if (beat_index == 9'd511) begin
+          frame_active <= 1'b0;
+          flush_active <= 1'b1;
+          flush_index <= '0;
+        end
+      end else if (issue_abort) begin
+        frame_active <= 1'b0;
+      end
+      if (issue_flush) begin
+        flush_index <= flush_index + 4'd1;
+        if (flush_index == 4'd8) begin
+          flush_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // commit at a trigger
+  // no first beat is read in the trigger cycle, so frame_number is the number
+  // of the next first beat and no intake path reaches the trigger logic.
+  assign commit_take = trigger & commit_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_settings <= SETTINGS_RESET;
+      commit_frame <= '0;
+    end else if (commit_take) begin
+      active_settings <= pending_settings;
+      commit_frame <= frame_number;
+    end
+  end
+
+  // readout sequence
+  assign readout_take = trigger & readout_pending & clear_complete & ~readout_busy
+                      & (readout_state == READOUT_IDLE);
+  assign readout_complete = (readout_state == READOUT_RUN) & readout_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_state <= READOUT_IDLE;
+      readout_delay <= '0;
+      readout_start <= 1'b0;
+      readout_number <= '0;
+      readout_frame <= '0;
+      readout_count <= '0;
+    end else begin
+      readout_start <= 1'b0;
+      case (readout_state)
+        READOUT_IDLE: begin
+          if (readout_take) begin
+            readout_state <= READOUT_MARKER;
+            readout_number <= readout_count;
+            readout_frame <= frame_number;
+          end
+        end
+        READOUT_MARKER: begin
+          if (issue_marker) begin
+            readout_state <= READOUT_PASS;
+          end
+        end
+        READOUT_PASS: begin
+          if (marker_passed) begin
+            readout_state <= READOUT_WAIT;
+            readout_delay <= READOUT_DELAY;
+          end
+        end
+        READOUT_WAIT: begin
+          readout_delay <= readout_delay - 3'd1;
+          if (readout_delay == 3'd0) begin
+            readout_state <= READOUT_RUN;
+            readout_start <= 1'b1;
+          end
+        end
+        READOUT_RUN: begin
+          if (readout_done) begin
+            readout_state <= READOUT_IDLE;
+            readout_count <= readout_count + 16'd1;
+          end
+        end
+        default: begin
+          readout_state <= READOUT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // calibration mailbox
+  // the access starts between frames, once the last pixel beat has left the
+  // command register.
+  assign pixel_in_register = command_valid & (command.kind == COMMAND_PIXEL);
+  assign cal_take = cal_pending & ~mailbox_valid & ~frame_active & ~pixel_in_register;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mailbox_valid <= 1'b0;
+      mailbox_write <= 1'b0;
+      mailbox_pixel <= '0;
+      mailbox_write_data <= '0;
+      cal_complete <= 1'b0;
+      cal_complete_data <= '0;
+    end else begin
+      cal_complete <= mailbox_valid & mailbox_done;
+      if (cal_take) begin
+        mailbox_valid <= 1'b1;
+        mailbox_write <= cal_pending_write;
+        mailbox_pixel <= cal_pending_pixel;
+        mailbox_write_data <= cal_pending_data;
+      end else if (mailbox_valid && mailbox_done) begin
+        mailbox_valid <= 1'b0;
+        cal_complete_data <= mailbox_read_data;
+      end
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_sample <= '0;
+      rejected_sample <= '0;
+      dropped_beats <= '0;
+      cluster_count <= '0;
+      reject_count <= '0;
+    end else begin
+      accepted_sample <= accepted_count;
+      rejected_sample <= rejected_count;
+      cluster_count <= cluster_count + 32'(accepted_sample);
+      reject_count <= reject_count + 32'(rejected_sample);
+      if (drop_beat) begin
+        dropped_beats <= dropped_beats + 16'd1;
+      end
+    end
+  end
+
+  // status for the mirror
+  assign status_frame_count = frame_number;
+  assign status_commit_frame = commit_frame;
+  assign status_dropped_beats = dropped_beats;
+  assign status_cluster_count = cluster_count;
+  assign status_reject_count = reject_count;
+  assign status_readout_count = readout_count;
+  assign status_clear_done = clear_complete;
+
+endmodule

@@ -1,0 +1,35 @@
+#!/bin/sh
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/unit}
+mkdir -p "$out"
+
+rtl=$root/rtl
+unit=$root/tests/unit
+status=0
+
+build_and_run() {
+  top=$1
+  shift
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-ZERODLY \
+      --top-module "$top" -Mdir "$out/$top" "$@" > "$out/$top.build.log" 2>&1; then
+    echo "$top: FAIL, build error in $out/$top.build.log"
+    status=1
+    return
+  fi
+  if "$out/$top/V$top" > "$out/$top.log" 2>&1; then
+    echo "$top: pass"
+  else
+    echo "$top: FAIL"
+    status=1
+  fi
+  grep -E "^FAIL|passed, " "$out/$top.log"
+}
+
+build_and_run apb_core_tb "$rtl/cpr_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/apb_regs.sv" \
+  "$rtl/core_bridge.sv" "$unit/apb_core_tb.sv"
+build_and_run frame_control_tb "$rtl/cpr_pkg.sv" "$rtl/frame_control.sv" \
+  "$unit/frame_control_tb.sv"
+
+exit $status
