@@ -237,9 +237,9 @@ bits 7:0 first. Its check value for the ASCII bytes "123456789" is
 Registers
 ---------
 
-The registers sit on the APB in the apb_clk domain. Every access takes
-exactly two cycles (setup and access phase, ``apb_pready`` = 1) and ends with
-OKAY or with ``apb_pslverr`` = 1. An access has an effect only when it ends
+The registers sit on the APB in the apb_clk domain. Outside an apb reset,
+every access takes exactly two cycles (setup and access phase,
+``apb_pready`` = 1) and ends with OKAY or with ``apb_pslverr`` = 1. An access has an effect only when it ends
 with OKAY. Addresses are byte addresses of 32-bit words. Unused bits read
 as 0 and are ignored on writes.
 
@@ -266,14 +266,15 @@ as 0 and are ignored on writes.
      - ``COMMAND``
      - WO
      -
-     - bit 0 ``COMMIT``, bit 1 ``READOUT``: 1 requests it
+     - bit 0 ``COMMIT``, bit 1 ``READOUT``: 1 requests it; bit 2
+       ``CLEAR_LINK_LOST``: 1 clears ``LINK_LOST``
    * - 0x00C
      - ``STATUS``
      - RO
      - 0
      - bit 0 ``LINK_UP``, bit 1 ``MIRROR_VALID``, bit 2
        ``COMMIT_PENDING``, bit 3 ``READOUT_PENDING``, bit 4 ``CAL_BUSY``,
-       bit 5 ``CORE_STOPPED``, bit 6 ``CLEAR_DONE``
+       bit 5 ``CORE_STOPPED``, bit 6 ``CLEAR_DONE``, bit 7 ``LINK_LOST``
    * - 0x010
      - ``SEED_THRESHOLD``
      - RW
@@ -357,9 +358,18 @@ Counters wrap. Write-only registers read as 0. An access ends with
   while ``LINK_UP`` is 0.
 
 A write of ``COMMAND`` or ``CAL_COMMAND`` with no bit set ends with OKAY and
-does nothing. ``LINK_UP`` is 1 while the handshakes between the apb and the
-core domains are working, which is not the case during a reset of either
-domain or while their link is being reset.
+does nothing, also while ``CAL_BUSY`` is 1. ``CLEAR_LINK_LOST`` alone is
+accepted while ``LINK_UP`` is 0. ``LINK_UP`` is 1 while the handshakes
+between the apb and the core domains are working, which is not the case
+during a reset of either domain or while their link is being reset.
+
+When the link goes down, for a reset of either domain, every pending
+``COMMIT``, ``READOUT`` and calibration access is cancelled and its status
+bit cleared, and ``LINK_LOST`` is set. It stays 1 until a write of
+``CLEAR_LINK_LOST``, so that software can tell that requests were lost and
+must be made again. A readout cut by a core reset ends without a trailer.
+After a core reset the settings in use are the reset values of the settings
+registers, and ``COMMIT_FRAME`` is 0.
 
 Status mirror
 ~~~~~~~~~~~~~
@@ -417,7 +427,9 @@ Calibration access
 
 ``CAL_COMMAND`` with ``WRITE`` writes ``CAL_WRITE_DATA`` to the pixel in
 ``CAL_PIXEL``; with ``READ`` it reads that pixel's word into
-``CAL_READ_DATA``. ``CAL_BUSY`` is 1 until the access is done. The core makes
+``CAL_READ_DATA``. Both registers are copied when the command is accepted,
+so later writes to them apply to the next access. ``CAL_BUSY`` is 1 until
+the access is done. The core makes
 the access when no frame is being read: after beat 511 of a frame (or an
 abort, or a reset) and before the next first beat is read. A first beat
 waits until a pending access is done. A write therefore applies from the
@@ -433,7 +445,8 @@ cycles, and ``CORE_STOPPED`` shows when it has stopped. The gate is glitch
 free, so the clock stops and restarts on whole cycles. While it is stopped,
 the pixel buffer fills and then holds ``px_ready`` at 0, words already in the
 event buffer still leave, APB accesses go on (commands are accepted and stay
-pending, and the mirror holds its values), and triggers are not seen. When
+pending, and the mirror holds its values), and triggers are not seen, also
+when ``frame_trigger`` is still 1 when the clock returns. When
 ``CORE_STOP`` returns to 0 the core goes on where it stopped, and no beat,
 event or count is lost.
 
@@ -490,11 +503,24 @@ domain's own clock. In particular an apb reset never changes the settings
 in use, and a core reset never corrupts the calibration memories, whose
 enables are held off from the core's early warning until the reset ends.
 
-Some outcomes involve a stopped clock:
+The core's delayed assertion also resets the peer side of every link and
+buffer, which is already closed and cleared when the peer's clock runs. A
+peer whose clock is stopped is therefore closed before its next edge, and no
+transfer happens while the core is in reset. The only exception is a peer
+clock that returns within one core_clk cycle of that assertion.
 
-- If rx_clk is stopped while the core is reset, up to two beats taken in
-  the first two rx_clk cycles after it returns are dropped.
-- If out_clk is stopped while the core is reset, the word on ``evt_data``
-  when it stopped, and at most one more from before the reset, can still
-  leave after it returns.
-- An out reset while a word is offered ends the offer.
+A port stays open for a short time after a reset port falls, until the
+early warning has closed it: ``px_ready`` for at most 4 core_clk and 3
+rx_clk cycles after ``core_rst_n`` or ``rx_rst_n`` falls, and ``evt_valid``
+for at most 4 core_clk and 3 out_clk cycles after ``core_rst_n`` or
+``out_rst_n`` falls. Beats taken in that window are dropped with the aborted
+frame, and words that leave in it are words from before the reset.
+
+Resets and clock stops meet as follows:
+
+- An apb reset clears ``CORE_STOP``, so a stopped core clock restarts.
+- A core reset while the core clock is stopped leaves ``LINK_UP`` at 0 until
+  ``CORE_STOP`` is cleared, because the core side of the link can only be
+  cleared on a running clock; commands are refused until then.
+- A reset of rx or out while its clock is stopped takes effect at once; the
+  domain leaves reset when its clock returns.

@@ -24,6 +24,9 @@ current in the first cycle after the clock restarts.
 passes through a two-flop synchronizer, whose output ``warn`` is 1 from two
 cycles after the port falls until two cycles after it rises. A 14-stage
 delay line follows; ``assert_n`` is its last stage and resets the domain.
+While ``scan_mode`` is 1, ``assert_n`` is the reset port itself, because the
+sequencer's flip-flops are on the scan chains and must not reset anything
+while they shift.
 ``busy`` is 1 while ``warn`` is 1 or any stage of the delay line holds 0,
 that is, from the early warning until the domain's reset has been released
 at the sequencer. The sequencer's flip-flops have no reset; the minimum reset
@@ -70,6 +73,19 @@ Core side states: ``LIVE`` (open), ``DOWN`` (core side held clear,
 Peer side: ``peer_down`` is set by the peer's reset and otherwise follows
 the synchronized ``core_down``. The peer side is open while both are 0 and
 held clear otherwise.
+
+Reset values decide the first cycles after a reset. The peer's reset sets
+``peer_down`` and both stages of its ``core_down`` synchronizer to 1, so a
+peer that leaves reset first stays closed until it has seen the core side
+open. The core's reset clears its ``peer_down`` synchronizer to 0, so the
+core side never takes a reset value for the peer's acknowledgement.
+
+The peer side of each link (``link_peer_side``, and for rx and out the
+peer's side of the buffer) is reset by the peer's reset and also by the
+core's ``assert_n``. The apb side's handshakes are cleared through the link
+only, since apb_clk does not stop. A running peer is already closed and cleared by then, so this
+changes nothing for it; a peer whose clock is stopped is closed before its
+next edge and cannot take a transfer while the core is in reset.
 
 Each side offers ``link_open`` (it may transfer) and ``link_clear`` (it must
 hold its state of the link cleared, synchronously). A buffer or handshake

@@ -89,6 +89,7 @@ module apb_regs (
     logic commit;
     logic readout;
     logic cal_command;
+    logic clear_link_lost;
   } write_select_t;
 
   logic               commit_acknowledge_sync;
@@ -106,6 +107,9 @@ module apb_regs (
   logic [11:0]        cal_pixel;
   logic [31:0]        cal_write_data;
   logic [31:0]        cal_read_data;
+
+  logic               link_open_previous;
+  logic               link_lost;
 
   logic               mirror_busy;
   logic               mirror_valid;
@@ -173,8 +177,8 @@ module apb_regs (
       ADDRESS_COMMAND: begin
       end
       ADDRESS_STATUS: begin
-        read_value[6:0] = {mirrored_clear_done, core_stopped, cal_busy, readout_pending,
-                           commit_pending, mirror_valid, link_open};
+        read_value[7:0] = {link_lost, mirrored_clear_done, core_stopped, cal_busy,
+                           readout_pending, commit_pending, mirror_valid, link_open};
         read_only = 1'b1;
       end
       ADDRESS_SEED_THRESHOLD: begin
@@ -265,6 +269,7 @@ module apb_regs (
       write_select_next.readout = (apb_paddr == ADDRESS_COMMAND) & apb_pwdata[1];
       write_select_next.cal_command = (apb_paddr == ADDRESS_CAL_COMMAND)
                                     & (apb_pwdata[0] | apb_pwdata[1]);
+      write_select_next.clear_link_lost = (apb_paddr == ADDRESS_COMMAND) & apb_pwdata[2];
     end
   end
 
@@ -369,6 +374,21 @@ module apb_regs (
         if (!cal_request_write) begin
           cal_read_data <= cal_acknowledge_data;
         end
+      end
+    end
+  end
+
+  // lost link, sticky until cleared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_open_previous <= 1'b0;
+      link_lost <= 1'b0;
+    end else begin
+      link_open_previous <= link_open;
+      if (link_open_previous && !link_open) begin
+        link_lost <= 1'b1;
+      end else if (access_end && write_select.clear_link_lost) begin
+        link_lost <= 1'b0;
       end
     end
   end
