@@ -441,7 +441,8 @@ Clock stop
 ----------
 
 ``CORE_STOP`` = 1 stops the core clock at its root gate within 4 core_clk
-cycles, and ``CORE_STOPPED`` shows when it has stopped. The gate is glitch
+cycles, and ``CORE_STOPPED`` shows when it has stopped. ``CORE_STOPPED`` is
+also 1 during a core reset, when the gated clock is held stopped. The gate is glitch
 free, so the clock stops and restarts on whole cycles. While it is stopped,
 the pixel buffer fills and then holds ``px_ready`` at 0, words already in the
 event buffer still leave, APB accesses go on (commands are accepted and stay

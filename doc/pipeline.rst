@@ -44,10 +44,10 @@ the synchronizer, then a mux that selects the raw reset port while
    * - domain
      - regions
    * - core
-     - ``west`` (pixel buffer read side, calibration), ``centre`` (window,
-       clusters, queue, control, apb link), ``north_east`` (banks 0 to 3),
-       ``south_east`` (banks 4 to 7, dispatch, readout, arbiter, event buffer
-       write side, out link)
+     - ``west`` (pixel buffer read side, rx link), ``centre`` (calibration,
+       window, clusters, queue, control, apb link, root gate, trigger edge),
+       ``north_east`` (banks 0 to 3), ``south_east`` (banks 4 to 7, dispatch,
+       readout, arbiter, event buffer write side, out link)
    * - rx, out, apb
      - one each
 
@@ -68,7 +68,13 @@ Core side states: ``LIVE`` (open), ``DOWN`` (core side held clear,
   (``clear_ack``, a flip-flop on ``clk_core`` that follows ``state == DOWN``).
 - ``RELEASE`` to ``LIVE`` when ``peer_down`` (synchronized) is 0 and
   ``clear_ack`` is 0; back to ``DOWN`` if a warning returns.
-- The core reset puts the state in ``DOWN``.
+- The core reset puts the state in ``DOWN`` and clears ``clear_ack``.
+
+The root gate's stop synchronizer resets to "stopped", so the gated core
+clock is stopped during a core reset and starts two cycles after its
+release, unless ``CORE_STOP`` is 1. A core reset that comes while the core
+clock is stopped therefore keeps the links down until ``CORE_STOP`` is
+cleared.
 
 Peer side: ``peer_down`` is set by the peer's reset and otherwise follows
 the synchronized ``core_down``. The peer side is open while both are 0 and

@@ -134,6 +134,7 @@ module cpr #(
   // reset sequencers, all on the free core clock
   reset_sequencer u_core_reset_sequencer (
     .clk        (clk_core_free),
+    .scan_mode  (scan_mode),
     .rst_port_n (core_rst_n),
     .warn       (core_warn),
     .busy       (core_busy),
@@ -142,6 +143,7 @@ module cpr #(
 
   reset_sequencer u_rx_reset_sequencer (
     .clk        (clk_core_free),
+    .scan_mode  (scan_mode),
     .rst_port_n (rx_rst_n),
     .warn       (rx_warn),
     .busy       (rx_busy),
@@ -150,6 +152,7 @@ module cpr #(
 
   reset_sequencer u_out_reset_sequencer (
     .clk        (clk_core_free),
+    .scan_mode  (scan_mode),
     .rst_port_n (out_rst_n),
     .warn       (out_warn),
     .busy       (out_busy),
@@ -158,6 +161,7 @@ module cpr #(
 
   reset_sequencer u_apb_reset_sequencer (
     .clk        (clk_core_free),
+    .scan_mode  (scan_mode),
     .rst_port_n (apb_rst_n),
     .warn       (apb_warn),
     .busy       (apb_busy),
@@ -238,6 +242,17 @@ module cpr #(
     .rst_region_n (rst_apb_n)
   );
 
+  // the core's delayed assertion also resets the peer side of each link and
+  // buffer, so that a peer whose clock is stopped cannot transfer while the
+  // core is in reset; a running peer is already cleared when it arrives
+  logic rx_peer_rst_n;
+  logic out_peer_rst_n;
+  logic apb_peer_rst_n;
+
+  assign rx_peer_rst_n = rst_rx_n & core_assert_n;
+  assign out_peer_rst_n = rst_out_n & core_assert_n;
+  assign apb_peer_rst_n = rst_apb_n & core_assert_n;
+
   // links between the core and the other domains
   logic rx_core_down;
   logic rx_core_open;
@@ -272,7 +287,7 @@ module cpr #(
 
   link_peer_side u_rx_link_peer (
     .clk             (clk_rx),
-    .rst_n           (rst_rx_n),
+    .rst_n           (rx_peer_rst_n),
     .core_down_async (rx_core_down),
     .peer_down       (rx_peer_down),
     .link_open       (rx_peer_open),
@@ -293,7 +308,7 @@ module cpr #(
 
   link_peer_side u_out_link_peer (
     .clk             (clk_out),
-    .rst_n           (rst_out_n),
+    .rst_n           (out_peer_rst_n),
     .core_down_async (out_core_down),
     .peer_down       (out_peer_down),
     .link_open       (out_peer_open),
@@ -314,7 +329,7 @@ module cpr #(
 
   link_peer_side u_apb_link_peer (
     .clk             (clk_apb),
-    .rst_n           (rst_apb_n),
+    .rst_n           (apb_peer_rst_n),
     .core_down_async (apb_core_down),
     .peer_down       (apb_peer_down),
     .link_open       (apb_peer_open),
@@ -333,7 +348,7 @@ module cpr #(
     .scan_en     (scan_en),
     .wr_clk      (clk_rx),
     .wr_sync_clk (clk_rx),
-    .wr_rst_n    (rst_rx_n),
+    .wr_rst_n    (rx_peer_rst_n),
     .wr_open     (rx_peer_open),
     .wr_clear    (rx_peer_clear),
     .wr_valid    (px_valid),
@@ -709,7 +724,7 @@ module cpr #(
     .wr_data     (output_word),
     .rd_clk      (clk_out),
     .rd_sync_clk (clk_out),
-    .rd_rst_n    (rst_out_n),
+    .rd_rst_n    (out_peer_rst_n),
     .rd_open     (out_peer_open),
     .rd_clear    (out_peer_clear),
     .rd_valid    (evt_valid),

@@ -1,5 +1,6 @@
 module reset_sequencer (
   input  logic clk,
+  input  logic scan_mode,
   input  logic rst_port_n,
   output logic warn,
   output logic busy,
@@ -27,7 +28,9 @@ module reset_sequencer (
     delay_line <= {delay_line[STAGES-2:0], port_sync_n};
   end
 
-  assign assert_n = delay_line[STAGES-1];
+  // these flip-flops shift with the scan chains, so in scan mode the port
+  // itself resets the domain
+  assign assert_n = scan_mode ? rst_port_n : delay_line[STAGES-1];
   assign busy = warn | ~(&delay_line);
 
 endmodule

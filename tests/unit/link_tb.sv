@@ -78,6 +78,7 @@ module link_tb;
 
   reset_sequencer u_core_sequencer (
     .clk        (core_clk),
+    .scan_mode  (1'b0),
     .rst_port_n (core_rst_n),
     .warn       (core_warn),
     .busy       (core_busy),
@@ -86,6 +87,7 @@ module link_tb;
 
   reset_sequencer u_rx_sequencer (
     .clk        (core_clk),
+    .scan_mode  (1'b0),
     .rst_port_n (rx_rst_n),
     .warn       (rx_warn),
     .busy       (rx_busy),
@@ -94,6 +96,7 @@ module link_tb;
 
   reset_sequencer u_out_sequencer (
     .clk        (core_clk),
+    .scan_mode  (1'b0),
     .rst_port_n (out_rst_n),
     .warn       (out_warn),
     .busy       (out_busy),
@@ -102,6 +105,7 @@ module link_tb;
 
   reset_sequencer u_apb_sequencer (
     .clk        (core_clk),
+    .scan_mode  (1'b0),
     .rst_port_n (apb_rst_n),
     .warn       (apb_warn),
     .busy       (apb_busy),
