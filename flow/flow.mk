@@ -1,0 +1,58 @@
+ifndef TOOLS_MK_INCLUDED
+include tools/tools.mk
+endif
+
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/cpr/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/cpr/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/cpr/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# synthesis inputs
+SYNTH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC := constraints/cpr_func.sdc
+SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+              $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+              $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SYNTH_DONT_USE := sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_dfrbp_2 \
+                  sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_fill_* sg13g2_decap_*
+
+# the layout flow, with the synthesized netlist and its constraints taken as made
+FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+FLOW_NETLIST_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) -o $(FLOW_NETLIST) -o $(FLOW_NETLIST_SDC)
+
+.PHONY: synth floorplan place flow-clean
+
+synth: $(FLOW_NETLIST)
+
+$(FLOW_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) constraints/cpr_environment.sdc $(SYNTH_SCRIPT) design.json
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(SYNTH_VERSION) > $(FLOW_LOGS)/1_2_yosys.log
+	SYNTH_TOP="$(SYNTH_TOP)" SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_STAGES=$(FLOW_RESULTS)/1_2_stages \
+	SYNTH_REPORTS=$(FLOW_REPORTS) SYNTH_NETLIST=$@.tmp \
+	$(SYNTH_RUN) >> $(FLOW_LOGS)/1_2_yosys.log 2>&1
+	cp $(SYNTH_SDC) $(FLOW_NETLIST_SDC)
+	mv $@.tmp $@
+
+floorplan: $(FLOW_NETLIST)
+	$(FLOW_MAKE) floorplan
+	ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_RESULTS)/2_floorplan.def \
+	  $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/2_floorplan_def.log 2>&1
+
+place: floorplan
+	$(FLOW_MAKE) place
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(FLOW_RESULTS)/3_place.def \
+	  $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/3_place_def.log 2>&1
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

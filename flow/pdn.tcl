@@ -1,0 +1,35 @@
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# the memories' array supply is joined to the core supply
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid, with its TopMetal1 straps as the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {10.0 10.0} -spacings {4.0 4.0} \
+  -core_offsets {4.0 4.0}
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+# Metal5 runs along the rails, so each strap lies over a rail of its own net: the pitch is ten
+# rows and VSS comes five rows (an odd number) above VDD
+set row_height 3.78
+set metal5_width 1.6
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch [expr {10 * $row_height}] \
+  -offset [expr {$row_height - $metal5_width / 2}] -spacing [expr {5 * $row_height - $metal5_width}] \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 30.0 -offset 5.0 -spacing 11.0 \
+  -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# memories: the Metal4 supply strips are horizontal once a macro is upright, so the TopMetal1
+# straps above reach them by stacked vias. A VDD strap every 30 um crosses even the short VDD!
+# strip at the pin edge, 39 um long on the 1P macro and 47 um on the 2P one.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -halo {0 0 0 0}
+add_pdn_connect -grid memories -layers {Metal4 TopMetal1}
