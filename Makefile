@@ -1,0 +1,58 @@
+# cpr: build, test and sign-off entry points
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/cpr.toml
+SIGNOFF_OUT := build/signoff
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+
+.PHONY: help lint unit formal check-bench mutants early check-floorplan signoff ci
+
+help:
+	@echo "lint            lint the RTL"
+	@echo "unit            unit testbenches of the RTL authors"
+	@echo "formal          proof of the bin bank's count conservation"
+	@echo "bench           top-level testbench runs outside sign-off"
+	@echo "check-bench     sign-off's design and bench checks"
+	@echo "mutants         sign-off's mutant check"
+	@echo "synth           synthesis"
+	@echo "floorplan       floorplan, macros, pins, power grid"
+	@echo "place           scan replacement and placement"
+	@echo "early           sign-off's early check on the placed layout"
+	@echo "check-floorplan floorplan and scan targets on the placed layout"
+	@echo "signoff         every sign-off check"
+	@echo "ci              what continuous integration runs"
+
+# rtl
+LINT_FILES := $(RTL_FILES) $(CELL_FILES) $(MACRO_FILES)
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM -DFUNCTIONAL \
+	  --top-module cpr $(LINT_FILES) 2>&1 | grep -v "^ " | grep "^%" | grep "rtl/" ; true
+
+unit:
+	bash tests/unit/run.sh build/unit
+
+formal:
+	cd tests/formal && sby -f -d ../../build/formal bin_bank.sby
+
+# sign-off groups, each run in its own folder
+check-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+check-floorplan: place
+	$(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr
+
+ci:
+	bash .ci/run
