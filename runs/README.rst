@@ -27,6 +27,24 @@ standard-cell area, without the 1.806 mm2 of the twelve macros.
      - not routed
      - 1.639
      - ``first_placement.rst``
+   * - read registers in channel regions (dropped)
+     - placement
+     - -0.56
+     - -15.05
+     - -0.31
+     - 0.097
+     - not routed
+     - 1.641
+     - ``read_registers.rst``
+   * - read registers moved to their pins
+     - placement
+     - -0.10
+     - -0.30
+     - -0.49
+     - 0.099
+     - not routed
+     - 1.638
+     - ``read_registers.rst``
 
 The targets ``synth``, ``floorplan``, ``place`` and ``flow-clean`` come from
 the fragment ``flow/flow.mk`` and run from the checkout's root, also alone as

@@ -101,10 +101,8 @@ Every bin bank's read-data flip-flops lie within 200 um of their macro pins,
 and the channels are 43% to 48% full, so the bank logic stays in its channel.
 Four read-data flip-flops of calibration macro 3
 (``g_macro[3].u_read_word.data_out``, bits 19, 27, 50 and 58) were placed
-236 to 263 um from their pins. With 6.5 ns of clock-to-output at the slow
-corner that read path has little room, so these must be pulled to the pins
-(a placement region for the read registers of each macro, or timing-driven
-placement once the macros' clock arrival is known) before the clock tree run.
+236 to 263 um from their pins. ``read_registers.rst`` tells how the flow now
+holds every read-data flip-flop at its pin.
 
 The early sign-off run on the DEF (``signoff run signoff/cpr.toml --early``)
 gave SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passed, in both

@@ -1,4 +1,5 @@
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
+set def_path [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/results/ihp-sg13g2/cpr/base/3_place.def"}]
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set cal_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set bin_macro RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -29,15 +30,15 @@ proc report {item passed detail} {
   }
 }
 
-if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
-  report input 0 "no readable DEF in CHECK_DEF"
+if {![file readable $def_path]} {
+  report input 0 "no readable DEF at $def_path"
   exit 1
 }
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/$cal_macro.lef
 read_lef $sram_dir/lef/$bin_macro.lef
-read_def $::env(CHECK_DEF)
+read_def $def_path
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -227,7 +228,7 @@ set lowest ""
 set highest ""
 regexp -line {^export MIN_ROUTING_LAYER\s*\??=\s*(\S+)} $text -> lowest
 regexp -line {^export MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $text -> highest
-set def_file [open $::env(CHECK_DEF)]
+set def_file [open $def_path]
 set def_text [read $def_file]
 close $def_file
 proc section_layers {text name} {
