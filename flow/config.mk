@@ -21,7 +21,7 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CAL_MACRO)_typ_1p20V_25C.lib \
                              $(SRAM_DIR)/lib/$(BIN_MACRO)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# cells kept out of the netlist and of repair
+# cells kept out of repair
 export DONT_USE_CELLS = sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 \
                         sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
@@ -51,4 +51,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# timing repair
 export HOLD_SLACK_MARGIN = 0.1

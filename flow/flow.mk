@@ -46,13 +46,15 @@ $(FLOW_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) constraints/cpr_environment.sdc $(SYN
 
 floorplan: $(FLOW_NETLIST)
 	$(FLOW_MAKE) floorplan
-	ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_RESULTS)/2_floorplan.def \
-	  $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/2_floorplan_def.log 2>&1
+	$(MAKE) -f flow/flow.mk $(FLOW_RESULTS)/2_floorplan.def
 
 place: floorplan
 	$(FLOW_MAKE) place
-	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(FLOW_RESULTS)/3_place.def \
-	  $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/3_place_def.log 2>&1
+	$(MAKE) -f flow/flow.mk $(FLOW_RESULTS)/3_place.def
+
+# a DEF of each stage, for sign-off, the floorplan check and pictures
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/$*_def.log 2>&1
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
