@@ -1,0 +1,249 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each row gives the failing case
+that a reviewer showed, its severity, the fix now in the specification (or the
+reason for none) and the test or run that covers it. Bench runs are named by
+their ``+test`` argument. Rows R1 to R13 are from the first round on the
+plan. Rows C1 to C4 are cases of a second reading of the plan. The reset,
+link and clock-stop scheme that answers them changed the architecture, so it
+was reviewed again in the same way, which gave rows S1 to S9.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - Seeds in lanes 0 and 7 decided at their own beat miss column 8k+8
+       of the next beat or read a column of row r-2 already overwritten; row
+       63 has no row 64.
+     - serious
+     - Each beat is decided one beat late from two rows plus two beats of
+       storage; pixels outside the tile read as zero; a zero row 64 flushes
+       the frame.
+     - ``clusters`` (photons on columns 7/8 and 15/16 in several rows, rows
+       0 and 63, columns 0 and 63)
+   * - R2
+     - A four-neighbour test takes both pixels of a diagonal tie as seeds;
+       "at or above" the threshold against "above".
+     - serious
+     - Eight-neighbour test, strictly greater towards up-left, up, up-right
+       and left, not less towards the other four; strictly above the
+       threshold.
+     - ``clusters`` (diagonal ties, a pixel equal to the threshold)
+   * - R3
+     - Two updates to one address one cycle apart: the second merges into
+       the entry being issued and its count is lost.
+     - serious
+     - Merge only into an entry that is not issuing; forwarding covers a
+       new entry.
+     - the bin bank's count-conservation proof (``make formal``);
+       ``workload`` (all counts in one bin) and ``banks``
+   * - R4
+     - The readout clears eight bins a cycle while the link drains 0.64 word
+       a cycle, or none while out_clk is stopped, so cleared counts are lost.
+     - serious
+     - The scan issues an address only with eight words of room reserved;
+       intake goes on; every count lands in exactly one readout.
+     - ``readout`` (dense spectrum, out_clk stopped mid-readout, sum over
+       consecutive readouts, CRC-32 and word count)
+   * - R5
+     - The scan-mode reset bypass sat at the synchronizer, so distribution
+       flip-flops on the chains drove reset pins during shift.
+     - serious
+     - Bypass after the distribution stage; see also S1.
+     - the scan shift simulation through every chain (open, see the
+       sign-off list)
+   * - R6
+     - Handshakes reset from one side only give phantom commits or readouts
+       after a core reset; an apb reset during a trigger tears the transfer
+       register.
+     - serious
+     - Each link is reset as a unit by the link handshake; qualified data
+       never changes while its request is visible; the mirror reads stale
+       until refreshed; readouts only after the bin clear.
+     - ``resets`` (each reset after odd and even numbers of commits and
+       readouts, an access and a commit in the first cycle after each reset)
+   * - R7
+     - A one-sided buffer flush changes several Gray bits at once under the
+       other side's synchronizer; ``px_ready`` stays high into a buffer being
+       cleared.
+     - serious
+     - Buffers are reset as a unit through the link; each side clears its
+       own pointers on its own clock; see S2 and S3.
+     - ``reset_lengths`` (rx and core resets alone, at the minimum length,
+       in each cycle of a beat transfer, from a random start)
+   * - R8
+     - 120 um bin channels leave 40 um of rows, so bank logic spills far from
+       its read path.
+     - serious
+     - 200 um bin channels; the centre column narrows to about 790 um.
+     - first placement (channel densities and read-register distances from
+       the floorplan check)
+   * - R9
+     - Upright macros turn their Metal4 supply strips parallel to Metal5, so
+       a Metal5 grid cannot reach them.
+     - serious
+     - TopMetal1 straps cross every macro and join each strip by stacked
+       vias.
+     - first placement (strips reached, counted on the DEF); sign-off grid,
+       macros and IR drop on the routed layout
+   * - R10
+     - A 0.4 ns macro clock lead leaves 0.2 ns of skew for the register tree.
+     - serious
+     - Macros are clocked with their registers; input hold is met with delay
+       cells at the pins.
+     - clock tree run: insertion and skew at every corner, macros included;
+       hold at the macro pins
+   * - R11
+     - The west middle cannot hold the pixel buffer and eight multipliers.
+     - minor
+     - Calibration lanes on the west side of the centre column.
+     - first placement (region densities)
+   * - R12
+     - A commit or readout reaching the core in the cycle of a trigger may be
+       taken at this trigger or the next.
+     - minor
+     - The specification states the window and allows either outcome inside
+       it; ``COMMIT_FRAME`` reports the frame at which a commit took effect.
+     - ``commit_window``
+   * - R13
+     - Picking the lane count nearest 100,000 cells could choose 4 lanes.
+     - minor, not adopted
+     - The requirements accept 4 to 8 lanes; the target follows the lane
+       count. The first synthesis gave 61,719 cells at 8 lanes and 48,121 at
+       4, so ``LANES`` is 8.
+     - first synthesis record
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - An apb reset clears the core's end of a handshake asynchronously just
+       before the trigger edge that applies a commit, so settings load
+       partly; a core reset drops ``px_ready`` at any point of an rx cycle.
+     - serious
+     - No reset clears flip-flops of another domain while it runs. Each reset
+       port gives an early warning on the free core clock, the neighbours
+       close their side of the link on their own clocks, and the domain is
+       reset 16 cycles later.
+     - ``review_cases`` (apb reset with a commit pending before a trigger;
+       core reset with rx traffic)
+   * - C2
+     - A core reset mid-frame clears the calibration address registers
+       inside the macros' hold window and can corrupt stored words.
+     - serious
+     - The core's early warning holds the calibration enables off from 16
+       cycles before the reset until it ends.
+     - ``review_cases`` (core reset mid-frame, calibration read back and
+       used)
+   * - C3
+     - With out_clk stopped and the event buffer full, clusters of a frame
+       wait in the cluster queue when a readout starts, and miss it.
+     - serious
+     - A marker follows the trigger through the pipeline; the scan starts 8
+       cycles after it leaves the cluster queue.
+     - ``review_cases`` (20 queued clusters in one bin, readout after the
+       trigger)
+   * - C4
+     - The abort rule "seeds whose three rows have arrived" disagrees with a
+       window that decides one beat late.
+     - serious
+     - The rule is stated by beats: with beat b of row r read last, rows 0 to
+       r-2 and beats 0 to b-1 of row r-1 are decided.
+     - ``review_cases`` (rx_clk stops after row 10, new first beat)
+
+Review of the reset, link and clock-stop scheme
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - The sequencers' flip-flops are on the chains, so a 0 shifted into a
+       delay line resets synchronizers and distribution flip-flops in shift.
+     - serious
+     - In scan mode each sequencer's output is the reset port itself.
+     - the scan shift simulation (open)
+   * - S2
+     - With the usual reset values, a peer that leaves reset first is open
+       for one cycle while the core is in reset, and a core side that leaves
+       reset first takes a reset value as the peer's acknowledgement.
+     - serious
+     - The peer's reset sets ``peer_down`` and its synchronizer of
+       ``core_down`` to 1; the core's reset clears its synchronizer of
+       ``peer_down``.
+     - the link and buffer unit testbench (overlapping resets);
+       ``reset_lengths``
+   * - S3
+     - A peer clock that returns during a core reset sees stale synchronizers
+       and takes beats or gives words while the core is in reset.
+     - serious
+     - The core's delayed assertion also resets the peer side of each link
+       and buffer.
+     - the link and buffer unit testbench (core reset while the peer clock is
+       stopped)
+   * - S4
+     - The specification did not say what a core reset does to a pending
+       commit, readout or calibration access.
+     - serious
+     - A link reset cancels them and sets the sticky ``LINK_LOST``; the core
+       restarts with the reset settings.
+     - ``resets``
+   * - S5
+     - A write to ``CAL_PIXEL`` while an access is pending could change the
+       pixel that the core writes.
+     - serious
+     - ``CAL_PIXEL`` and ``CAL_WRITE_DATA`` are copied when the command is
+       accepted.
+     - ``review_cases``
+   * - S6
+     - Ports stay open for a few cycles after a reset port falls; ``apb_pready``
+       falls during an access when the apb domain is reset.
+     - minor
+     - The bounds are stated; two-cycle accesses are promised outside an apb
+       reset only.
+     - ``reset_lengths``
+   * - S7
+     - A trigger that rose while the core clock was stopped is seen at the
+       restart.
+     - minor
+     - The trigger edge is found on the free core clock, with its samples
+       reset to 1.
+     - ``stop_restart``
+   * - S8
+     - An apb reset clears ``CORE_STOP``; a core reset during a stop keeps the
+       apb link down.
+     - minor
+     - Both outcomes are stated in the specification.
+     - ``stop_restart``
+   * - S9
+     - A calibration access could meet the read of beat 511 on the memories.
+     - minor
+     - The calibration unit gives pixel reads priority and starts a mailbox
+       access only when no pixel read is in its pipeline.
+     - ``review_cases`` (calibration write between frames)
