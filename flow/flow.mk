@@ -42,13 +42,29 @@ $(FLOW_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) constraints/cpr_environment.sdc $(SYN
 	SYNTH_REPORTS=$(FLOW_REPORTS) SYNTH_NETLIST=$@.tmp \
 	$(SYNTH_RUN) >> $(FLOW_LOGS)/1_2_yosys.log 2>&1
 	cp $(SYNTH_SDC) $(FLOW_NETLIST_SDC)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	mv $@.tmp $@
 
-floorplan: $(FLOW_NETLIST)
+# the layout flow is told the netlist is current, so a new netlist or a changed setting
+# removes the stages that follow from it
+FLOORPLAN_SETTINGS := flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
+PLACE_SETTINGS := flow/read_registers.tcl
+
+$(FLOW_RESULTS)/floorplan.settings: $(FLOORPLAN_SETTINGS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[2-6]_*
+	touch $@
+
+$(FLOW_RESULTS)/place.settings: $(PLACE_SETTINGS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/3_[3-9]_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/[4-6]_*
+	touch $@
+
+floorplan: $(FLOW_NETLIST) $(FLOW_RESULTS)/floorplan.settings
 	$(FLOW_MAKE) floorplan
 	$(MAKE) -f flow/flow.mk $(FLOW_RESULTS)/2_floorplan.def
 
-place: floorplan
+place: floorplan $(FLOW_RESULTS)/place.settings
 	$(FLOW_MAKE) place
 	$(MAKE) -f flow/flow.mk $(FLOW_RESULTS)/3_place.def
 
