@@ -45,6 +45,15 @@ standard-cell area, without the 1.806 mm2 of the twelve macros.
      - not routed
      - 1.638
      - ``read_registers.rst``
+   * - rebuilt from the current netlist
+     - placement
+     - +0.01
+     - 0.00
+     - -0.42
+     - 0.100
+     - not routed
+     - 1.641
+     - ``rebuild.rst``
 
 The targets ``synth``, ``floorplan``, ``place`` and ``flow-clean`` come from
 the fragment ``flow/flow.mk`` and run from the checkout's root, also alone as

@@ -64,7 +64,7 @@ Results
    * - figure
      - value
    * - flip-flops replaced by ``sg13g2_sdfrbp_1``
-     - 16,189 of 16,189
+     - 16,189, every flip-flop of the layout (see ``rebuild.rst``)
    * - cell area after scan replacement and placement
      - 1.639 mm2
    * - utilization (cells and macros over the core)
