@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 
-.PHONY: help lint unit formal check-bench mutants early check-floorplan signoff ci
+.PHONY: help lint unit formal check-bench mutants early slack check-floorplan signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -21,6 +21,7 @@ help:
 	@echo "floorplan       floorplan, macros, pins, power grid"
 	@echo "place           scan replacement and placement"
 	@echo "early           sign-off's early check on the placed layout"
+	@echo "slack           setup slack per clock on the placed layout"
 	@echo "check-floorplan floorplan and scan targets on the placed layout"
 	@echo "signoff         every sign-off check"
 	@echo "ci              what continuous integration runs"
@@ -47,6 +48,9 @@ mutants:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+slack: place
+	FLOW_RESULTS=$(FLOW_RESULTS) CPR_SDC=constraints/cpr_func.sdc $(PNR_EXE) -no_init -exit scripts/slack_per_clock.tcl
 
 check-floorplan: place
 	$(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
