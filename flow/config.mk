@@ -21,8 +21,8 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CAL_MACRO)_typ_1p20V_25C.lib \
                              $(SRAM_DIR)/lib/$(BIN_MACRO)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# cells kept out of repair
-export DONT_USE_CELLS = sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 \
+# cells kept out of repair; the antenna diode stays free for antenna repair
+export DONT_USE_CELLS = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 \
                         sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
 # floorplan: a core of 5,730 sites by 560 rows (2,750.4 x 2,116.8 um) inside a margin for the
@@ -39,6 +39,7 @@ export MACRO_PLACE_HALO = 40 40
 export POST_FLOORPLAN_TCL = $(CPR_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CPR_ROOT)/flow/floorplan.tcl
 export PDN_TCL = $(CPR_ROOT)/flow/pdn.tcl
+export MAKE_TRACKS = $(CPR_ROOT)/flow/tracks.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
@@ -46,7 +47,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(CPR_ROOT)/flow/read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(CPR_ROOT)/flow/place_hooks.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
@@ -54,3 +55,6 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # timing repair
 export HOLD_SLACK_MARGIN = 0.1
+
+include $(CPR_ROOT)/flow/clock_tree.mk
+include $(CPR_ROOT)/flow/routing.mk

@@ -29,7 +29,7 @@ FLOW_NETLIST_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) -o $(FLOW_NETLIST) -o $(FLOW_NETLIST_SDC)
 
-.PHONY: synth floorplan place flow-clean
+.PHONY: synth floorplan place cts route gds flow-clean
 
 synth: $(FLOW_NETLIST)
 
@@ -47,8 +47,10 @@ $(FLOW_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) constraints/cpr_environment.sdc $(SYN
 
 # the layout flow is told the netlist is current, so a new netlist or a changed setting
 # removes the stages that follow from it
-FLOORPLAN_SETTINGS := flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
-PLACE_SETTINGS := flow/read_registers.tcl
+FLOORPLAN_SETTINGS := flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/tracks.tcl
+PLACE_SETTINGS := flow/place_hooks.tcl flow/read_registers.tcl flow/scan_chains.tcl
+CLOCK_TREE_SETTINGS := flow/clock_tree.mk flow/clock_roots.tcl flow/clock_tree_done.tcl
+ROUTING_SETTINGS := flow/routing.mk flow/global_route.tcl
 
 $(FLOW_RESULTS)/floorplan.settings: $(FLOORPLAN_SETTINGS)
 	mkdir -p $(FLOW_RESULTS)
@@ -60,6 +62,16 @@ $(FLOW_RESULTS)/place.settings: $(PLACE_SETTINGS)
 	rm -f $(FLOW_RESULTS)/3_[3-9]_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/[4-6]_*
 	touch $@
 
+$(FLOW_RESULTS)/clock_tree.settings: $(CLOCK_TREE_SETTINGS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[4-6]_*
+	touch $@
+
+$(FLOW_RESULTS)/routing.settings: $(ROUTING_SETTINGS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[5-6]_*
+	touch $@
+
 floorplan: $(FLOW_NETLIST) $(FLOW_RESULTS)/floorplan.settings
 	$(FLOW_MAKE) floorplan
 	$(MAKE) -f flow/flow.mk $(FLOW_RESULTS)/2_floorplan.def
@@ -67,6 +79,16 @@ floorplan: $(FLOW_NETLIST) $(FLOW_RESULTS)/floorplan.settings
 place: floorplan $(FLOW_RESULTS)/place.settings
 	$(FLOW_MAKE) place
 	$(MAKE) -f flow/flow.mk $(FLOW_RESULTS)/3_place.def
+
+cts: place $(FLOW_RESULTS)/clock_tree.settings
+	$(FLOW_MAKE) cts
+
+route: cts $(FLOW_RESULTS)/routing.settings
+	$(FLOW_MAKE) route
+
+# the final DEF, netlist and GDS
+gds: route
+	$(FLOW_MAKE) finish
 
 # a DEF of each stage, for sign-off, the floorplan check and pictures
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb

@@ -19,3 +19,97 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# scan chains are stitched in the layout flow, after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow stitches 16 scan chains by location after global placement: the RTL leaves scan_in unread and ties scan_out low"
+
+# The chip feeds the block's TopMetal1 straps from TopMetal2 straps that cross it every 200 um.
+# Each source is the crossing nearest a 200 um grid (x and y at 100 um plus multiples of 200 um):
+# on the VDD strap (x = 45.32 + 30 k) or VSS strap (x = 60.32 + 30 k) closest to the grid line.
+[power]
+sources.VDD = [
+  ["TopMetal1", 105.32, 100.0], ["TopMetal1", 105.32, 300.0], ["TopMetal1", 105.32, 500.0], ["TopMetal1", 105.32, 700.0],
+  ["TopMetal1", 105.32, 900.0], ["TopMetal1", 105.32, 1100.0], ["TopMetal1", 105.32, 1300.0], ["TopMetal1", 105.32, 1500.0],
+  ["TopMetal1", 105.32, 1700.0], ["TopMetal1", 105.32, 1900.0], ["TopMetal1", 105.32, 2100.0], ["TopMetal1", 285.32, 100.0],
+  ["TopMetal1", 285.32, 300.0], ["TopMetal1", 285.32, 500.0], ["TopMetal1", 285.32, 700.0], ["TopMetal1", 285.32, 900.0],
+  ["TopMetal1", 285.32, 1100.0], ["TopMetal1", 285.32, 1300.0], ["TopMetal1", 285.32, 1500.0], ["TopMetal1", 285.32, 1700.0],
+  ["TopMetal1", 285.32, 1900.0], ["TopMetal1", 285.32, 2100.0], ["TopMetal1", 495.32, 100.0], ["TopMetal1", 495.32, 300.0],
+  ["TopMetal1", 495.32, 500.0], ["TopMetal1", 495.32, 700.0], ["TopMetal1", 495.32, 900.0], ["TopMetal1", 495.32, 1100.0],
+  ["TopMetal1", 495.32, 1300.0], ["TopMetal1", 495.32, 1500.0], ["TopMetal1", 495.32, 1700.0], ["TopMetal1", 495.32, 1900.0],
+  ["TopMetal1", 495.32, 2100.0], ["TopMetal1", 705.32, 100.0], ["TopMetal1", 705.32, 300.0], ["TopMetal1", 705.32, 500.0],
+  ["TopMetal1", 705.32, 700.0], ["TopMetal1", 705.32, 900.0], ["TopMetal1", 705.32, 1100.0], ["TopMetal1", 705.32, 1300.0],
+  ["TopMetal1", 705.32, 1500.0], ["TopMetal1", 705.32, 1700.0], ["TopMetal1", 705.32, 1900.0], ["TopMetal1", 705.32, 2100.0],
+  ["TopMetal1", 885.32, 100.0], ["TopMetal1", 885.32, 300.0], ["TopMetal1", 885.32, 500.0], ["TopMetal1", 885.32, 700.0],
+  ["TopMetal1", 885.32, 900.0], ["TopMetal1", 885.32, 1100.0], ["TopMetal1", 885.32, 1300.0], ["TopMetal1", 885.32, 1500.0],
+  ["TopMetal1", 885.32, 1700.0], ["TopMetal1", 885.32, 1900.0], ["TopMetal1", 885.32, 2100.0], ["TopMetal1", 1095.32, 100.0],
+  ["TopMetal1", 1095.32, 300.0], ["TopMetal1", 1095.32, 500.0], ["TopMetal1", 1095.32, 700.0], ["TopMetal1", 1095.32, 900.0],
+  ["TopMetal1", 1095.32, 1100.0], ["TopMetal1", 1095.32, 1300.0], ["TopMetal1", 1095.32, 1500.0], ["TopMetal1", 1095.32, 1700.0],
+  ["TopMetal1", 1095.32, 1900.0], ["TopMetal1", 1095.32, 2100.0], ["TopMetal1", 1305.32, 100.0], ["TopMetal1", 1305.32, 300.0],
+  ["TopMetal1", 1305.32, 500.0], ["TopMetal1", 1305.32, 700.0], ["TopMetal1", 1305.32, 900.0], ["TopMetal1", 1305.32, 1100.0],
+  ["TopMetal1", 1305.32, 1300.0], ["TopMetal1", 1305.32, 1500.0], ["TopMetal1", 1305.32, 1700.0], ["TopMetal1", 1305.32, 1900.0],
+  ["TopMetal1", 1305.32, 2100.0], ["TopMetal1", 1485.32, 100.0], ["TopMetal1", 1485.32, 300.0], ["TopMetal1", 1485.32, 500.0],
+  ["TopMetal1", 1485.32, 700.0], ["TopMetal1", 1485.32, 900.0], ["TopMetal1", 1485.32, 1100.0], ["TopMetal1", 1485.32, 1300.0],
+  ["TopMetal1", 1485.32, 1500.0], ["TopMetal1", 1485.32, 1700.0], ["TopMetal1", 1485.32, 1900.0], ["TopMetal1", 1485.32, 2100.0],
+  ["TopMetal1", 1695.32, 100.0], ["TopMetal1", 1695.32, 300.0], ["TopMetal1", 1695.32, 500.0], ["TopMetal1", 1695.32, 700.0],
+  ["TopMetal1", 1695.32, 900.0], ["TopMetal1", 1695.32, 1100.0], ["TopMetal1", 1695.32, 1300.0], ["TopMetal1", 1695.32, 1500.0],
+  ["TopMetal1", 1695.32, 1700.0], ["TopMetal1", 1695.32, 1900.0], ["TopMetal1", 1695.32, 2100.0], ["TopMetal1", 1905.32, 100.0],
+  ["TopMetal1", 1905.32, 300.0], ["TopMetal1", 1905.32, 500.0], ["TopMetal1", 1905.32, 700.0], ["TopMetal1", 1905.32, 900.0],
+  ["TopMetal1", 1905.32, 1100.0], ["TopMetal1", 1905.32, 1300.0], ["TopMetal1", 1905.32, 1500.0], ["TopMetal1", 1905.32, 1700.0],
+  ["TopMetal1", 1905.32, 1900.0], ["TopMetal1", 1905.32, 2100.0], ["TopMetal1", 2085.32, 100.0], ["TopMetal1", 2085.32, 300.0],
+  ["TopMetal1", 2085.32, 500.0], ["TopMetal1", 2085.32, 700.0], ["TopMetal1", 2085.32, 900.0], ["TopMetal1", 2085.32, 1100.0],
+  ["TopMetal1", 2085.32, 1300.0], ["TopMetal1", 2085.32, 1500.0], ["TopMetal1", 2085.32, 1700.0], ["TopMetal1", 2085.32, 1900.0],
+  ["TopMetal1", 2085.32, 2100.0], ["TopMetal1", 2295.32, 100.0], ["TopMetal1", 2295.32, 300.0], ["TopMetal1", 2295.32, 500.0],
+  ["TopMetal1", 2295.32, 700.0], ["TopMetal1", 2295.32, 900.0], ["TopMetal1", 2295.32, 1100.0], ["TopMetal1", 2295.32, 1300.0],
+  ["TopMetal1", 2295.32, 1500.0], ["TopMetal1", 2295.32, 1700.0], ["TopMetal1", 2295.32, 1900.0], ["TopMetal1", 2295.32, 2100.0],
+  ["TopMetal1", 2505.32, 100.0], ["TopMetal1", 2505.32, 300.0], ["TopMetal1", 2505.32, 500.0], ["TopMetal1", 2505.32, 700.0],
+  ["TopMetal1", 2505.32, 900.0], ["TopMetal1", 2505.32, 1100.0], ["TopMetal1", 2505.32, 1300.0], ["TopMetal1", 2505.32, 1500.0],
+  ["TopMetal1", 2505.32, 1700.0], ["TopMetal1", 2505.32, 1900.0], ["TopMetal1", 2505.32, 2100.0], ["TopMetal1", 2685.32, 100.0],
+  ["TopMetal1", 2685.32, 300.0], ["TopMetal1", 2685.32, 500.0], ["TopMetal1", 2685.32, 700.0], ["TopMetal1", 2685.32, 900.0],
+  ["TopMetal1", 2685.32, 1100.0], ["TopMetal1", 2685.32, 1300.0], ["TopMetal1", 2685.32, 1500.0], ["TopMetal1", 2685.32, 1700.0],
+  ["TopMetal1", 2685.32, 1900.0], ["TopMetal1", 2685.32, 2100.0],
+]
+sources.VSS = [
+  ["TopMetal1", 90.32, 100.0], ["TopMetal1", 90.32, 300.0], ["TopMetal1", 90.32, 500.0], ["TopMetal1", 90.32, 700.0],
+  ["TopMetal1", 90.32, 900.0], ["TopMetal1", 90.32, 1100.0], ["TopMetal1", 90.32, 1300.0], ["TopMetal1", 90.32, 1500.0],
+  ["TopMetal1", 90.32, 1700.0], ["TopMetal1", 90.32, 1900.0], ["TopMetal1", 90.32, 2100.0], ["TopMetal1", 300.32, 100.0],
+  ["TopMetal1", 300.32, 300.0], ["TopMetal1", 300.32, 500.0], ["TopMetal1", 300.32, 700.0], ["TopMetal1", 300.32, 900.0],
+  ["TopMetal1", 300.32, 1100.0], ["TopMetal1", 300.32, 1300.0], ["TopMetal1", 300.32, 1500.0], ["TopMetal1", 300.32, 1700.0],
+  ["TopMetal1", 300.32, 1900.0], ["TopMetal1", 300.32, 2100.0], ["TopMetal1", 510.32, 100.0], ["TopMetal1", 510.32, 300.0],
+  ["TopMetal1", 510.32, 500.0], ["TopMetal1", 510.32, 700.0], ["TopMetal1", 510.32, 900.0], ["TopMetal1", 510.32, 1100.0],
+  ["TopMetal1", 510.32, 1300.0], ["TopMetal1", 510.32, 1500.0], ["TopMetal1", 510.32, 1700.0], ["TopMetal1", 510.32, 1900.0],
+  ["TopMetal1", 510.32, 2100.0], ["TopMetal1", 690.32, 100.0], ["TopMetal1", 690.32, 300.0], ["TopMetal1", 690.32, 500.0],
+  ["TopMetal1", 690.32, 700.0], ["TopMetal1", 690.32, 900.0], ["TopMetal1", 690.32, 1100.0], ["TopMetal1", 690.32, 1300.0],
+  ["TopMetal1", 690.32, 1500.0], ["TopMetal1", 690.32, 1700.0], ["TopMetal1", 690.32, 1900.0], ["TopMetal1", 690.32, 2100.0],
+  ["TopMetal1", 900.32, 100.0], ["TopMetal1", 900.32, 300.0], ["TopMetal1", 900.32, 500.0], ["TopMetal1", 900.32, 700.0],
+  ["TopMetal1", 900.32, 900.0], ["TopMetal1", 900.32, 1100.0], ["TopMetal1", 900.32, 1300.0], ["TopMetal1", 900.32, 1500.0],
+  ["TopMetal1", 900.32, 1700.0], ["TopMetal1", 900.32, 1900.0], ["TopMetal1", 900.32, 2100.0], ["TopMetal1", 1110.32, 100.0],
+  ["TopMetal1", 1110.32, 300.0], ["TopMetal1", 1110.32, 500.0], ["TopMetal1", 1110.32, 700.0], ["TopMetal1", 1110.32, 900.0],
+  ["TopMetal1", 1110.32, 1100.0], ["TopMetal1", 1110.32, 1300.0], ["TopMetal1", 1110.32, 1500.0], ["TopMetal1", 1110.32, 1700.0],
+  ["TopMetal1", 1110.32, 1900.0], ["TopMetal1", 1110.32, 2100.0], ["TopMetal1", 1290.32, 100.0], ["TopMetal1", 1290.32, 300.0],
+  ["TopMetal1", 1290.32, 500.0], ["TopMetal1", 1290.32, 700.0], ["TopMetal1", 1290.32, 900.0], ["TopMetal1", 1290.32, 1100.0],
+  ["TopMetal1", 1290.32, 1300.0], ["TopMetal1", 1290.32, 1500.0], ["TopMetal1", 1290.32, 1700.0], ["TopMetal1", 1290.32, 1900.0],
+  ["TopMetal1", 1290.32, 2100.0], ["TopMetal1", 1500.32, 100.0], ["TopMetal1", 1500.32, 300.0], ["TopMetal1", 1500.32, 500.0],
+  ["TopMetal1", 1500.32, 700.0], ["TopMetal1", 1500.32, 900.0], ["TopMetal1", 1500.32, 1100.0], ["TopMetal1", 1500.32, 1300.0],
+  ["TopMetal1", 1500.32, 1500.0], ["TopMetal1", 1500.32, 1700.0], ["TopMetal1", 1500.32, 1900.0], ["TopMetal1", 1500.32, 2100.0],
+  ["TopMetal1", 1710.32, 100.0], ["TopMetal1", 1710.32, 300.0], ["TopMetal1", 1710.32, 500.0], ["TopMetal1", 1710.32, 700.0],
+  ["TopMetal1", 1710.32, 900.0], ["TopMetal1", 1710.32, 1100.0], ["TopMetal1", 1710.32, 1300.0], ["TopMetal1", 1710.32, 1500.0],
+  ["TopMetal1", 1710.32, 1700.0], ["TopMetal1", 1710.32, 1900.0], ["TopMetal1", 1710.32, 2100.0], ["TopMetal1", 1890.32, 100.0],
+  ["TopMetal1", 1890.32, 300.0], ["TopMetal1", 1890.32, 500.0], ["TopMetal1", 1890.32, 700.0], ["TopMetal1", 1890.32, 900.0],
+  ["TopMetal1", 1890.32, 1100.0], ["TopMetal1", 1890.32, 1300.0], ["TopMetal1", 1890.32, 1500.0], ["TopMetal1", 1890.32, 1700.0],
+  ["TopMetal1", 1890.32, 1900.0], ["TopMetal1", 1890.32, 2100.0], ["TopMetal1", 2100.32, 100.0], ["TopMetal1", 2100.32, 300.0],
+  ["TopMetal1", 2100.32, 500.0], ["TopMetal1", 2100.32, 700.0], ["TopMetal1", 2100.32, 900.0], ["TopMetal1", 2100.32, 1100.0],
+  ["TopMetal1", 2100.32, 1300.0], ["TopMetal1", 2100.32, 1500.0], ["TopMetal1", 2100.32, 1700.0], ["TopMetal1", 2100.32, 1900.0],
+  ["TopMetal1", 2100.32, 2100.0], ["TopMetal1", 2310.32, 100.0], ["TopMetal1", 2310.32, 300.0], ["TopMetal1", 2310.32, 500.0],
+  ["TopMetal1", 2310.32, 700.0], ["TopMetal1", 2310.32, 900.0], ["TopMetal1", 2310.32, 1100.0], ["TopMetal1", 2310.32, 1300.0],
+  ["TopMetal1", 2310.32, 1500.0], ["TopMetal1", 2310.32, 1700.0], ["TopMetal1", 2310.32, 1900.0], ["TopMetal1", 2310.32, 2100.0],
+  ["TopMetal1", 2490.32, 100.0], ["TopMetal1", 2490.32, 300.0], ["TopMetal1", 2490.32, 500.0], ["TopMetal1", 2490.32, 700.0],
+  ["TopMetal1", 2490.32, 900.0], ["TopMetal1", 2490.32, 1100.0], ["TopMetal1", 2490.32, 1300.0], ["TopMetal1", 2490.32, 1500.0],
+  ["TopMetal1", 2490.32, 1700.0], ["TopMetal1", 2490.32, 1900.0], ["TopMetal1", 2490.32, 2100.0], ["TopMetal1", 2700.32, 100.0],
+  ["TopMetal1", 2700.32, 300.0], ["TopMetal1", 2700.32, 500.0], ["TopMetal1", 2700.32, 700.0], ["TopMetal1", 2700.32, 900.0],
+  ["TopMetal1", 2700.32, 1100.0], ["TopMetal1", 2700.32, 1300.0], ["TopMetal1", 2700.32, 1500.0], ["TopMetal1", 2700.32, 1700.0],
+  ["TopMetal1", 2700.32, 1900.0], ["TopMetal1", 2700.32, 2100.0],
+]
