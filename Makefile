@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 
-.PHONY: help lint unit formal check-bench mutants early slack check-floorplan signoff ci
+.PHONY: help lint unit formal check-bench mutants early slack images check-floorplan signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -22,6 +22,7 @@ help:
 	@echo "place           scan replacement and placement"
 	@echo "early           sign-off's early check on the placed layout"
 	@echo "slack           setup slack per clock on the placed layout"
+	@echo "images          layout picture of the placed block for the documents"
 	@echo "check-floorplan floorplan and scan targets on the placed layout"
 	@echo "signoff         every sign-off check"
 	@echo "ci              what continuous integration runs"
@@ -51,6 +52,14 @@ early: place
 
 slack: place
 	FLOW_RESULTS=$(FLOW_RESULTS) CPR_SDC=constraints/cpr_func.sdc $(PNR_EXE) -no_init -exit scripts/slack_per_clock.tcl
+
+# the picture is drawn at 2.5 um a pixel without the supply nets, then halved
+images: place
+	mkdir -p build/images
+	IMAGE_HIDE="Nets/Power,Nets/Ground" IMAGE_DEF=$(FLOW_RESULTS)/3_place.def \
+	  IMAGE_PNG=$(CURDIR)/build/images/cpr_placed.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit scripts/layout_image.tcl > build/images/cpr_placed.log 2>&1
+	python3 scripts/shrink_png.py build/images/cpr_placed.png doc/images/cpr_placed.png
 
 check-floorplan: place
 	$(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
