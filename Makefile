@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tools/equiv.mk
 
 .PHONY: help lint unit formal check-bench mutants early slack images check-floorplan signoff ci
 
@@ -24,6 +25,7 @@ help:
 	@echo "slack           setup slack per clock on the placed layout"
 	@echo "images          layout picture of the placed block for the documents"
 	@echo "check-floorplan floorplan and scan targets on the placed layout"
+	@echo "equiv           equivalence of the last netlist with the RTL"
 	@echo "signoff         every sign-off check"
 	@echo "ci              what continuous integration runs"
 
