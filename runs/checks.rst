@@ -71,9 +71,10 @@ The synthesized netlist (60,921 cells) is equal to the RTL:
    PASS equivalence  synthesized netlist ... equals the RTL: EQUIVALENT (exit 0) ...
      boxes, compared at their pins alone: 12
 
-The proof takes about 2 minutes on 3 threads. The layout branch (scan held
-off, ``scan_out`` removed) has not run yet, because the flow writes no netlist
-before the final stage.
+The proof takes about 2 minutes on 3 threads. The flow writes no netlist
+before the final stage, so the layout branch was tried on a netlist written
+from the clock tree database, with its chains stitched, clock tree and hold
+buffers. It is equal to the RTL with ``scan_en`` held at 0, in under a minute.
 
 Clock tree
 ----------
@@ -309,8 +310,7 @@ Bad inputs
 Not yet run
 -----------
 
-- Every check on the routed layout: equivalence of ``6_final.v`` with scan
-  held off, the clock tree and reset report with extracted parasitics, the
+- Every check on the routed layout: equivalence of ``6_final.v``, the clock tree and reset report with extracted parasitics, the
   TopMetal2 check on ``6_final.gds``, the scan shift and the four-state run on
   the final netlist.
 - The clock-path slew check, since the SDCs set no limit.
