@@ -169,6 +169,13 @@ proc walk {clock} {
 # a net that drives this many clock pins means the tree is not built
 set ideal_fanout 64
 
+set expected [dict get {func {core_clk rx_clk out_clk apb_clk} shift {scan_clk}} $mode]
+foreach name $expected {
+  if {[get_clocks -quiet $name] eq ""} {
+    report FAIL clocks "$sdc defines no clock $name"
+  }
+}
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
   lassign [walk $clock] sinks tree as_data widest widest_net
