@@ -4,14 +4,15 @@ read_sdc $::env(CPR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_min_period
+foreach corner {slow fast} {
+  report_clock_latency -scene $corner
+}
 
 # setup and hold at both corners; the margin covers the macros' input hold
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

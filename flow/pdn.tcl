@@ -16,15 +16,18 @@ add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {10.0 10.0} -spacings
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
 # Metal5 runs along the rails, so each strap lies over a rail of its own net: the pitch is ten
-# rows and VSS comes five rows (an odd number) above VDD
+# rows and VSS comes five rows (an odd number) above VDD. Straps stay under 1.4 um, the width
+# from which a via onto Metal5 needs two cuts.
 set row_height 3.78
-set metal5_width 1.6
+set metal5_width 1.2
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch [expr {10 * $row_height}] \
   -offset [expr {$row_height - $metal5_width / 2}] -spacing [expr {5 * $row_height - $metal5_width}] \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 30.0 -offset 5.0 -spacing 11.0 \
   -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# a Metal5 strap joins the rail under it by single stacked cuts every 4.8 um (ten Metal2 tracks):
+# one via array along the whole strap walls off Metal2 to Metal4, and no vertical wire crosses it
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

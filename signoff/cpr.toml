@@ -20,6 +20,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The kit's extra rules run on one core and add over an hour at this size; a release run over
+# 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
 # scan chains are stitched in the layout flow, after the first global placement
 [[inserted]]
 hold = { scan_en = 0 }
