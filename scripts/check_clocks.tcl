@@ -197,6 +197,7 @@ foreach clock [all_clocks] {
   set earliest_pin ""
   set macro_latest -1e30
   set macro_earliest 1e30
+  set early 1e30
   set unreached {}
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
@@ -204,6 +205,7 @@ foreach clock [all_clocks] {
       lappend unreached [get_full_name $pin]
       continue
     }
+    set early [expr {min($early, [get_property $pin arrival_min_rise])}]
     if {$arrival > $latest} {
       set latest $arrival
       set latest_pin [get_full_name $pin]
@@ -235,6 +237,8 @@ foreach clock [all_clocks] {
     report INFO insertion [format "%s %.3f ns at %s, no limit" $name $latest $latest_pin]
     report INFO skew [format "%s %.3f ns, earliest %.3f ns at %s, no limit" $name $skew $earliest $earliest_pin]
   }
+  report INFO derated [format "%s %.3f ns from the earliest early arrival (%.3f ns) to the latest late one" \
+    $name [expr {$latest - $early}] $early]
   if {$macro_latest > -1e30} {
     report INFO macros [format "%s arrives at the macros' clock pins from %.3f to %.3f ns" $name $macro_earliest $macro_latest]
   }
