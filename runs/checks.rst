@@ -10,10 +10,10 @@ PASS, FAIL, INFO or NOTE line per item and exits non-zero on any failure. A
 missing input, tool or report section is a failure. Each was seen to fail once
 on a bad input, listed at the end.
 
-They were run on the flow's databases as they stood after the clock tree. The
-router had not finished yet (global routing failed on that run), so there is
-no routed database, no final netlist and no GDS. The results below are
-therefore interim, and every check must be run again on the routed layout.
+Every check passes on the first routed layout of the flow (its final
+database, SPEF, netlist and GDS, with buffers of the clock tree up to 1,000 um
+apart). An earlier clock tree database, built with buffers 200 um apart, failed
+the core clock's insertion limit.
 
 Commands
 --------
@@ -38,8 +38,8 @@ databases. OpenROAD can run the same Tcl scripts on a DEF.
      - ``4_cts.odb`` (``CLOCK_CHECK_DB``), its SPEF if one lies beside it
    * - reset report
      - ``$PNR_EXE -no_init -exit scripts/reset_report.tcl``
-     - ``6_final.odb`` (``RESET_REPORT_DB``), written to
-       ``build/reset_report.txt`` (``RESET_REPORT_OUT``)
+     - ``6_final.odb`` and ``6_final.spef`` (``RESET_REPORT_DB``), written
+       to ``build/reset_report.txt`` (``RESET_REPORT_OUT``)
    * - TopMetal2
      - ``$PYTHON_EXE scripts/check_topmetal2.py [GDS]``
      - ``6_final.gds``
@@ -50,7 +50,8 @@ databases. OpenROAD can run the same Tcl scripts on a DEF.
      - ``bash scripts/four_state/run.sh [rtl | NETLIST]``
      - the RTL of ``design.json``
 
-The default inputs lie in ``build/flow/results/ihp-sg13g2/cpr/base``.
+The default inputs lie in ``build/flow/results/ihp-sg13g2/cpr/base``. The
+runs below used copies of them.
 
 Equivalence
 -----------
@@ -62,19 +63,26 @@ macros are compared at their pins. A layout netlist holds ``scan_en`` at 0, and
 ``scan_out``, which the RTL ties low, is taken off both designs. Only an exit
 code of 0 passes.
 
-The synthesized netlist (60,921 cells) is equal to the RTL:
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+     - time on 3 threads
+   * - synthesized (60,921 cells)
+     - equivalent
+     - 2 min
+   * - clock tree database, chains stitched
+     - equivalent, ``scan_en`` held at 0
+     - 1 min
+   * - routed, with fill
+     - equivalent, ``scan_en`` held at 0
+     - 1 min
 
 .. code-block:: text
 
-   PASS inputs       netlist build/flow/results/ihp-sg13g2/cpr/base/1_2_yosys.v
-   PASS reference    cpr from 31 RTL files
-   PASS equivalence  synthesized netlist ... equals the RTL: EQUIVALENT (exit 0) ...
-     boxes, compared at their pins alone: 12
-
-The proof takes about 2 minutes on 3 threads. The flow writes no netlist
-before the final stage, so the layout branch was tried on a netlist written
-from the clock tree database, with its chains stitched, clock tree and hold
-buffers. It is equal to the RTL with ``scan_en`` held at 0, in under a minute.
+   PASS equivalence  layout netlist .../6_final.v equals the RTL: EQUIVALENT (exit 0): ...
+     assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 12
 
 Clock tree
 ----------
@@ -84,65 +92,81 @@ session of its own, from the mode's SDC with propagated clocks. The script
 walks every clock from its port through buffers, muxes and gates to the clock
 pins of registers, latches and macros. Insertion delay is the latest rising
 arrival at those pins, with the SDC's 5% derates, and skew is the spread of
-those arrivals. A net that drives more than 64 clock pins means that no tree
-is built, and the script fails instead of reporting figures of an unbuffered
-net. Where the SDC sets ``set_max_transition -clock_path``, the slew at every
-pin of the tree is held to it.
+those late arrivals. The spread from the earliest early arrival to the latest
+late one, which counts the derates on both sides, is printed beside it. A net
+that drives more than 64 clock pins means that no tree is built, and the script
+fails instead of reporting figures of an unbuffered net. Where the SDC sets
+``set_max_transition -clock_path``, the slew at every pin of the tree is held to
+it.
 
-.. list-table:: Clock tree database, parasitics estimated from the placement
+.. list-table:: Routed layout, extracted parasitics, in ns
    :header-rows: 1
 
    * - clock
-     - limit (ns)
+     - limit
      - slow
      - fast
      - typical
    * - core_clk insertion
      - 3.0
-     - **4.736**
-     - 2.033
-     - **3.026**
-   * - core_clk skew
+     - 2.412
+     - 1.043
+     - 1.542
+   * - core_clk skew (with derates on both sides)
      - 0.6
-     - 0.378
-     - 0.201
-     - 0.262
+     - 0.341 (0.538)
+     - 0.145 (0.230)
+     - 0.207 (0.334)
    * - rx_clk insertion / skew
      - 2.7 / 0.5
-     - 2.083 / 0.052
-     - 0.939 / 0.044
-     - 1.354 / 0.048
+     - 1.498 / 0.093
+     - 0.668 / 0.047
+     - 0.973 / 0.061
    * - out_clk insertion / skew
      - 2.7 / 0.5
-     - 1.991 / 0.005
-     - 0.888 / 0.018
-     - 1.285 / 0.013
+     - 1.185 / 0.032
+     - 0.525 / 0.013
+     - 0.766 / 0.020
    * - apb_clk insertion / skew
      - none
-     - 1.086 / 0.024
-     - 0.460 / 0.013
-     - 0.693 / 0.016
+     - 0.750 / 0.013
+     - 0.323 / 0.008
+     - 0.482 / 0.010
    * - scan_clk insertion / skew (shift)
      - none
-     - 5.563 / 4.129
-     - 2.373 / 1.791
-     - 3.536 / 2.643
+     - 3.491 / 2.273
+     - 1.462 / 0.952
+     - 2.205 / 1.433
 
-The core tree misses its insertion limit at the slow corner by 1.7 ns, and at
-typical by 26 ps:
+The macros' clock pins see the core clock from 2.072 to 2.148 ns at the slow
+corner, within the skew of the registers, as the plan has them clocked.
+
+The earlier tree missed the core limit at the slow corner and, by 26 ps, at
+typical (parasitics estimated from the placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk at the slow corner
+     - buffers 200 um apart
+     - buffers 1,000 um apart, routed
+   * - insertion (ns)
+     - 4.736
+     - 2.412
+   * - skew (ns)
+     - 0.378
+     - 0.341
 
 .. code-block:: text
 
    FAIL insertion    func  slow    core_clk 4.736 ns (limit 3.0) at
      u_cluster_pipeline.u_calibration.g_macro[1].u_read_word.data_out[19]$_DFF_P_/CLK
-   INFO macros       func  slow    core_clk arrives at the macros' clock pins from 4.358 to 4.412 ns
 
-This tree was built with buffers 200 um apart. The macros are clocked with
-their registers, within the 0.6 ns skew. The SDCs set no clock-path slew limit,
-so slew was not checked. With a limit of 0.25 ns added to copies of the SDCs,
-every functional clock passed and ``scan_clk`` failed at the inputs of the
-domain roots' muxes (1.016 ns at ``u_out_clock_mux.u_mux/A1``, slow), which
-``scan_clk`` reaches without a buffer.
+The SDCs set no clock-path slew limit, so slew was not checked. With a limit of
+0.25 ns added to copies of the SDCs, every functional clock passed on the
+routed layout (worst 0.185 ns, ``core_clk``, slow), and ``scan_clk`` failed at
+the inputs of the domain roots' muxes (0.705 ns at
+``clone_4_u_rx_clock_mux_u_mux/A1``), which it reaches without a buffer.
 
 Reset report
 ------------
@@ -155,7 +179,17 @@ synchronizer and distribution flip-flops of rx, out and apb have no removal
 check, because their reset is released from the core's sequencer across a
 crossing whose hold the SDC waives.
 
-.. list-table:: Clock tree database, parasitics estimated, worst slack in ns
+Excerpt of the report on the routed layout:
+
+.. code-block:: text
+
+   INFO tied             slow  12312 of 16191 reset pins are tied inactive
+   PASS core_centre      slow    988 pins, recovery   2.855 ns at u_frame_control.command[81]$_DFFE_PP0P_/RESET_B
+   PASS core_south_east  slow   1357 pins, recovery   2.109 ns at u_event_fifo.wr_gray[1]$_DFF_PP0_/RESET_B
+   PASS core_north_east  fast   1008 pins, removal    0.262 ns at g_bank[0].u_bin_bank.older_data[8]$_DFF_PP0_/RESET_B
+   reset report passed
+
+.. list-table:: Routed layout, extracted parasitics, worst slack in ns
    :header-rows: 1
 
    * - group
@@ -166,56 +200,55 @@ crossing whose hold the SDC waives.
      - removal fast
    * - core west
      - 29
-     - 4.229
-     - 1.154
-     - 6.320
-     - 0.406
+     - 4.422
+     - 1.232
+     - 6.425
+     - 0.452
    * - core centre
      - 988
-     - 1.297
-     - 0.909
-     - 5.158
-     - 0.293
+     - 2.855
+     - 0.878
+     - 5.778
+     - 0.290
    * - core north-east
      - 1,008
-     - 2.589
-     - 0.729
-     - 5.665
-     - 0.217
+     - 2.512
+     - 0.795
+     - 5.686
+     - 0.262
    * - core south-east
      - 1,357
-     - 1.858
-     - 0.998
-     - 5.408
-     - 0.340
+     - 2.109
+     - 1.222
+     - 5.488
+     - 0.441
    * - core synchronizer and stages
      - 6
-     - 5.561
-     - 0.940
-     - 6.797
-     - 0.351
+     - 6.309
+     - 0.895
+     - 7.168
+     - 0.333
    * - rx
      - 27
-     - 5.141
-     - 1.220
-     - 6.790
-     - 0.463
+     - 4.943
+     - 1.150
+     - 6.763
+     - 0.434
    * - out
      - 31
-     - 5.275
-     - 2.024
-     - 6.815
-     - 0.840
+     - 5.288
+     - 1.655
+     - 6.888
+     - 0.655
    * - apb
      - 433
-     - 6.838
-     - 1.118
-     - 7.522
+     - 6.881
+     - 1.132
+     - 7.543
      - 0.417
 
 Of the 16,191 reset pins, 12,312 are tied inactive (flip-flops without a
-reset). Every slack is positive. The deliverable report comes from the routed
-layout with extracted parasitics, and its excerpt replaces this table then.
+reset). The flow's SPEF holds one extraction, which both corners read.
 
 TopMetal2
 ---------
@@ -223,11 +256,11 @@ TopMetal2
 The script merges every datatype of layer 134 in the top cell. It fails if the
 block draws any TopMetal2, since the specification says it draws none, and
 separately if two TopMetal2 lines closer than 5 um run side by side for more
-than 50 um where one is wider than 5 um. The block has no GDS yet. On small
-layouts made for the purpose it passed with no TopMetal2, failed the spacing
-with a 6 um line 3 um from a 6 um or a 2 um line over 60 um, and passed the
-spacing at 6 um apart, at 4 um wide or over a 40 um run. The kit's memories
-draw no TopMetal2.
+than 50 um where one is wider than 5 um. The routed GDS (400 cells) draws no
+TopMetal2, and the kit's memories draw none either. On small layouts made for
+the purpose the spacing item failed with a 6 um line 3 um from a 6 um or a
+2 um line over 60 um, and passed at 6 um apart, at 4 um wide or over a 40 um
+run.
 
 Scan shift
 ----------
@@ -242,10 +275,10 @@ in both patterns, so a scan flip-flop that reached a reset pin during shift
 would clear its region. Cells come from the typical Liberty, and the scan clock
 gate from its own model, since the Liberty gives its latch no function.
 
-The netlist written from the clock tree database passed with all 16 chains:
-twelve of 1,131 flip-flops, two of 1,045 and 1,046 (rx), one of 433 (apb) and
-one of 95 (out), 16,191 in all, 79 of them reset flip-flops held at 0. Each
-chain lies in one domain, so no lockup latch is needed. The run takes 7 s.
+The routed netlist passed with all 16 chains wired as listed: twelve of 1,131
+flip-flops, two of 1,045 and 1,046 (rx), one of 433 (apb) and one of 95 (out),
+16,191 in all, 79 of them reset flip-flops held at 0. Each chain lies in one
+domain, so no lockup latch is needed. The run takes 7 s.
 
 Four-state
 ----------
@@ -256,8 +289,8 @@ output's own clock, ``px_ready``, ``evt_valid``, ``apb_pready`` and
 ``apb_pslverr`` must be known, and so must ``evt_data`` while ``evt_valid`` is 1
 and ``apb_prdata`` in a read's access phase. It reads ``ID``, writes a read-only
 register, which must end with an error, waits for the bin clear and the link,
-and requests a readout at a trigger. It fails if the readout trailer never leaves. The kit's
-cell and memory models are used.
+and requests a readout at a trigger. It fails if the readout trailer never
+leaves. The kit's cell and memory models are used.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +301,7 @@ cell and memory models are used.
      - pass, 3,590 samples, 74 read words, header and trailer
    * - synthesized netlist
      - pass, the same words
-   * - netlist of the clock tree database
+   * - routed netlist
      - pass, the same words
 
 Bad inputs
@@ -289,6 +322,9 @@ Bad inputs
      - the placed DEF, before the tree
      - FAIL at every corner: ``core_clk`` net drives 5,119 clock pins, no tree
    * - clock tree
+     - a copy of the functional SDC without ``out_clk``
+     - FAIL, the SDC defines no clock ``out_clk``
+   * - clock tree
      - a missing database
      - FAIL input, every session ended early
    * - reset report
@@ -307,10 +343,9 @@ Bad inputs
        flip-flop tied inactive
      - FAIL, ``apb_pslverr`` unknown at 210 ns
 
-Not yet run
+Not checked
 -----------
 
-- Every check on the routed layout: equivalence of ``6_final.v``, the clock tree and reset report with extracted parasitics, the
-  TopMetal2 check on ``6_final.gds``, the scan shift and the four-state run on
-  the final netlist.
-- The clock-path slew check, since the SDCs set no limit.
+- Clock-path slew, since the SDCs set no limit.
+- Recovery and removal in ``shift``, where every reset tree is driven from
+  its port through the scan bypass and the SDC bounds the ports instead.
