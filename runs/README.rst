@@ -2,9 +2,12 @@ Runs
 ====
 
 Each layout run of ``cpr`` is listed here with the stage that it reached. Slack
-is at the slow corner (1.08 V, 125 C) with 5% derates. Before the clock tree
-the clocks are ideal, so hold figures there are not yet repaired. Area is the
-standard-cell area, without the 1.806 mm2 of the twelve macros.
+is at the slow corner (1.08 V, 125 C) with 5% derates, and hold is the worst
+of the slow and fast corners. Before the clock tree the clocks are ideal, so
+hold figures there are not yet repaired. Overflow is that of global placement
+until a run is routed, and that of global routing after it. Area is the
+standard-cell area without fill, and without the 1.806 mm2 of the twelve
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +17,7 @@ standard-cell area, without the 1.806 mm2 of the twelve macros.
      - WNS (ns)
      - TNS (ns)
      - worst hold (ns)
-     - placement overflow
+     - overflow
      - router DRC
      - cell area (mm2)
      - record
@@ -54,8 +57,30 @@ standard-cell area, without the 1.806 mm2 of the twelve macros.
      - not routed
      - 1.641
      - ``rebuild.rst``
+   * - clock tree with buffers 200 um apart, grid vias along whole straps
+     - global route (failed)
+     - +0.57
+     - 0.00
+     - +0.10
+     - 142,748 tracks
+     - not routed
+     - 1.761
+     - ``route_first.rst``
+   * - first route to GDS
+     - GDS
+     - +0.41
+     - 0.00
+     - +0.06
+     - 0 (2,060 tracks over the adjusted capacity)
+     - 0
+     - 1.727
+     - ``route_first.rst``
 
-The targets ``synth``, ``floorplan``, ``place`` and ``flow-clean`` come from
+The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
+(final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from
 the fragment ``flow/flow.mk`` and run from the checkout's root, also alone as
-``make -f flow/flow.mk place``. The flow works in ``build/flow``. Tool versions
-and which tool runs each step are in ``tools/README.rst``.
+``make -f flow/flow.mk gds``. Each target reruns only the stages after the
+first one whose settings changed. The flow works in ``build/flow``, and it
+writes the scan chains' shift order to
+``build/flow/results/ihp-sg13g2/cpr/base/scan_chains.txt``. Tool versions and
+which tool runs each step are in ``tools/README.rst``.
