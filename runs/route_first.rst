@@ -46,6 +46,16 @@ wire. The flow writes the shift order, one line per flip-flop with chain
 number, instance name and clock domain, to
 ``build/flow/results/ihp-sg13g2/cpr/base/scan_chains.txt``.
 
+The floorplan check now also traces each chain back from ``scan_out`` to
+``scan_in`` and holds it to one clock domain and an allowed last flip-flop. On
+the routed DEF it passes every item::
+
+   PASS scan_chains          16191 of 16191 flip-flops on 16 chains (1045 rx, 1131 core, 1046 rx, 1131 core, ...); faults: 0
+   floorplan check: all passed
+
+On the floorplan's DEF, before stitching, it fails with
+``FAIL scan_chains 0 of 16191 flip-flops on 16 chains``.
+
 The buffer tree on ``scan_en`` is the one that repair builds from the port,
 with at most 8 loads a net but up to 37 levels. ``scan_en`` is constant in
 both sign-off modes, so its delay is not timed.

@@ -293,6 +293,104 @@ foreach inst $cells {
 }
 report scan_flops [expr {$scan > 0 && $plain == 0}] "$scan scan flip-flops, $plain plain ones"
 
+# scan chains, traced back from each scan_out to its scan_in through buffers and inverters
+set chain_count 16
+set domains {core_clk core rx_clk rx out_clk out apb_clk apb scan_clk scan}
+set chain_end_forbidden {*first_stage* *u_port_sync.*}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_port {net} {
+  global clock_port_of
+  if {[info exists clock_port_of($net)]} {
+    return $clock_port_of($net)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  set driver [driver_of $net]
+  if {$port eq "" && $driver ne ""} {
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_mux2* { set pin A0 }
+      sg13g2_*gcp* { set pin CLK }
+      default { set pin A }
+    }
+    set input [$inst findITerm $pin]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set port [clock_port [$input getNet]]
+    }
+  }
+  set clock_port_of($net) $port
+  return $port
+}
+
+set chained {}
+set faults {}
+set lengths {}
+for {set number 0} {$number < $chain_count} {incr number} {
+  set bterm [$block findBTerm scan_out\[$number\]]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set flops {}
+  set start ""
+  while {$net ne "NULL"} {
+    set ports [lmap port [$net getBTerms] { $port getName }]
+    if {[lsearch -glob $ports scan_in*] >= 0} {
+      set start [lindex $ports [lsearch -glob $ports scan_in*]]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      lappend flops $inst
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]
+        || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+    if {[llength $flops] > [llength $cells]} break
+  }
+  if {$start ne "scan_in\[$number\]"} {
+    lappend faults "chain $number reaches '$start'"
+    continue
+  }
+  set clocks [lsort -unique [lmap flop $flops { clock_port [[$flop findITerm CLK] getNet] }]]
+  set domain mixed
+  if {[llength $clocks] == 1 && [dict exists $domains [lindex $clocks 0]]} {
+    set domain [dict get $domains [lindex $clocks 0]]
+  } else {
+    lappend faults "chain $number clocked from $clocks"
+  }
+  foreach pattern $chain_end_forbidden {
+    if {[llength $flops] && [string match $pattern [[lindex $flops 0] getName]]} {
+      lappend faults "chain $number ends on [[lindex $flops 0] getName]"
+    }
+  }
+  lappend lengths "[llength $flops] $domain"
+  lappend chained {*}$flops
+}
+set stitched [llength [lsort -unique $chained]]
+if {$stitched != [llength $chained]} {
+  lappend faults "[expr {[llength $chained] - $stitched}] flip-flops on more than one chain"
+}
+if {$stitched != $scan} {
+  lappend faults "[expr {$scan - $stitched}] scan flip-flops on no chain"
+}
+report scan_chains [expr {$scan > 0 && ![llength $faults]}] \
+  "$stitched of $scan flip-flops on $chain_count chains ([join $lengths {, }]); faults: [llength $faults] [lrange $faults 0 4]"
+
 # read data registers within one channel width of the macro pin that drives them
 set stray_reads {}
 set reads 0
