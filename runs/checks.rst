@@ -35,7 +35,8 @@ databases. OpenROAD can run the same Tcl scripts on a DEF.
        ``1_2_yosys.v``
    * - clock tree
      - ``$PNR_EXE -no_init -exit scripts/check_clocks.tcl``
-     - ``4_cts.odb`` (``CLOCK_CHECK_DB``), its SPEF if one lies beside it
+     - the last of ``6_final.odb``, ``5_route.odb`` and ``4_cts.odb``
+       (``CLOCK_CHECK_DB``), with its SPEF if one lies beside it
    * - reset report
      - ``$PNR_EXE -no_init -exit scripts/reset_report.tcl``
      - ``6_final.odb`` and ``6_final.spef`` (``RESET_REPORT_DB``), written

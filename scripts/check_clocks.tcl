@@ -1,4 +1,15 @@
-set layout [expr {[info exists ::env(CLOCK_CHECK_DB)] ? $::env(CLOCK_CHECK_DB) : "build/flow/results/ihp-sg13g2/cpr/base/4_cts.odb"}]
+# the last database after the tree, unless one is named
+set results build/flow/results/ihp-sg13g2/cpr/base
+set layout $results/4_cts.odb
+foreach stage {6_final 5_route} {
+  if {[file exists $results/$stage.odb]} {
+    set layout $results/$stage.odb
+    break
+  }
+}
+if {[info exists ::env(CLOCK_CHECK_DB)]} {
+  set layout $::env(CLOCK_CHECK_DB)
+}
 set modes {func shift}
 set corners {slow fast typical}
 
@@ -11,6 +22,7 @@ set limits {
 
 # one session for each mode and corner, so that no figure mixes two libraries or two SDCs
 if {![info exists ::env(CLOCK_CHECK_MODE)]} {
+  set ::env(CLOCK_CHECK_DB) $layout
   set failed 0
   foreach mode $modes {
     foreach corner $corners {
@@ -31,7 +43,7 @@ if {![info exists ::env(CLOCK_CHECK_MODE)]} {
       }
     }
   }
-  puts [expr {$failed ? "clock tree check FAILED" : "clock tree check passed"}]
+  puts [expr {$failed ? "clock tree check of $layout FAILED" : "clock tree check of $layout passed"}]
   exit $failed
 }
 
