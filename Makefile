@@ -9,7 +9,8 @@ include flow/flow.mk
 include tb/bench.mk
 include tools/equiv.mk
 
-.PHONY: help lint unit formal check-bench mutants early slack images check-floorplan signoff ci
+.PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
+  check-topmetal2 scan-shift four-state own-checks signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -26,7 +27,12 @@ help:
 	@echo "images          layout picture of the placed block for the documents"
 	@echo "check-floorplan floorplan and scan targets on the placed layout"
 	@echo "equiv           equivalence of the last netlist with the RTL"
-	@echo "signoff         every sign-off check"
+	@echo "check-clocks    insertion, skew and clock slew per clock, corner and mode"
+	@echo "reset-report    recovery and removal per reset domain at slow and fast"
+	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
+	@echo "scan-shift      shift through every scan chain of the final netlist"
+	@echo "four-state      no unknown control output after reset, RTL and final netlist"
+	@echo "signoff         every sign-off check and the project's own checks"
 	@echo "ci              what continuous integration runs"
 
 # rtl
@@ -66,8 +72,32 @@ images: place
 check-floorplan: place
 	$(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr
+# own checks on the routed layout
+check-clocks: gds
+	CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(PNR_EXE) -no_init -exit scripts/check_clocks.tcl
+
+reset-report: gds
+	RESET_REPORT_DB=$(FLOW_RESULTS)/6_final.odb RESET_REPORT_OUT=build/reset_report.txt \
+	  $(PNR_EXE) -no_init -exit scripts/reset_report.tcl
+
+check-topmetal2: gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds
+
+scan-shift: gds
+	bash scripts/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+
+four-state: gds
+	bash scripts/four_state/run.sh rtl
+	bash scripts/four_state/run.sh $(FLOW_RESULTS)/6_final.v
+
+own-checks: check-clocks reset-report check-topmetal2 scan-shift four-state equiv
+
+# the whole sign-off: the command, then the project's own checks; both must pass
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run
