@@ -118,3 +118,46 @@ sources.VSS = [
   ["TopMetal1", 2700.32, 1100.0], ["TopMetal1", 2700.32, 1300.0], ["TopMetal1", 2700.32, 1500.0], ["TopMetal1", 2700.32, 1700.0],
   ["TopMetal1", 2700.32, 1900.0], ["TopMetal1", 2700.32, 2100.0],
 ]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_link_core.core_down", "u_apb_link_peer.peer_down", "u_apb_regs.cal_request", "u_apb_regs.commit_request", "u_apb_regs.core_stop", "u_apb_regs.mirror_request", "u_apb_regs.readout_request", "u_core_bridge.cal_acknowledge", "u_core_bridge.commit_acknowledge", "u_core_bridge.mirror_acknowledge", "u_core_bridge.readout_acknowledge", "u_core_clock_root.u_stop_sync.sync_out", "u_event_fifo.rd_gray", "u_event_fifo.wr_gray", "u_out_link_core.core_down", "u_out_link_peer.peer_down", "u_pixel_fifo.rd_gray", "u_pixel_fifo.wr_gray", "u_rx_link_core.core_down", "u_rx_link_peer.peer_down"]
+reason = "link states, handshake toggles, the clock-stop level and Gray buffer pointers, each a single flip-flop output into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst_n", "out_rst_n", "apb_rst_n"]
+to = ["u_core_reset_sequencer.u_port_sync.first_stage", "u_rx_reset_sequencer.u_port_sync.first_stage", "u_out_reset_sequencer.u_port_sync.first_stage", "u_apb_reset_sequencer.u_port_sync.first_stage"]
+reason = "each reset port is synchronized to the free core clock by its sequencer before it resets anything"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_apb_reset_sequencer.delay_line[13]", "u_out_reset_sequencer.delay_line[13]", "u_rx_reset_sequencer.delay_line[13]"]
+reason = "a sequencer's delayed assertion resets its domain's two-flop reset synchronizer, which releases on the domain's own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core_reset_sequencer.delay_line[13]"]
+reason = "the core's delayed assertion also resets the peer side of each link and buffer; a running peer has already cleared that side on its own clock through the link, so the assertion changes nothing there, and at the release every such flip-flop's input equals its reset value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.g_row[*].word", "u_event_fifo.g_row[*].word"]
+to = ["u_pixel_fifo.rd_data", "u_event_fifo.rd_data"]
+reason = "buffer words, read only at rows that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.commit_settings", "u_apb_regs.cal_request_write", "u_apb_regs.cal_request_pixel", "u_apb_regs.cal_request_data"]
+to = ["u_core_bridge.pending_settings", "u_core_bridge.cal_pending_write", "u_core_bridge.cal_pending_pixel", "u_core_bridge.cal_pending_data"]
+reason = "transfer registers held unchanged while their request toggle is visible; the core loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_bridge.mirror_frame_count", "u_core_bridge.mirror_commit_frame", "u_core_bridge.mirror_dropped_beats", "u_core_bridge.mirror_cluster_count", "u_core_bridge.mirror_reject_count", "u_core_bridge.mirror_readout_count", "u_core_bridge.mirror_clear_done", "u_core_bridge.cal_acknowledge_data"]
+to = ["u_apb_regs.mirrored_frame_count", "u_apb_regs.mirrored_commit_frame", "u_apb_regs.mirrored_dropped_beats", "u_apb_regs.mirrored_cluster_count", "u_apb_regs.mirrored_reject_count", "u_apb_regs.mirrored_readout_count", "u_apb_regs.mirrored_clear_done", "u_apb_regs.cal_read_data"]
+reason = "status captured in the core and held while the acknowledge toggle is visible; the apb side loads it on the synchronized toggle"
