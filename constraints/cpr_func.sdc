@@ -43,6 +43,23 @@ set core_arrival [at_mean_arrival core_clk]
 set_input_delay {*}$core_arrival -max 3.6 [get_ports frame_trigger]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports frame_trigger]
 
+# scan ports: the chains lie in one domain each (0 to 11 core, 12 and 13 rx, 14 apb, 15 out),
+# and their ports get a quarter of that domain's period
+foreach {clock first last} {core_clk 0 11 rx_clk 12 13 apb_clk 14 14 out_clk 15 15} {
+  set chain_inputs {}
+  set chain_outputs {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend chain_inputs "scan_in\[$chain\]"
+    lappend chain_outputs "scan_out\[$chain\]"
+  }
+  set chain_arrival [at_mean_arrival $clock]
+  set quarter [expr {0.25 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$chain_arrival -max $quarter [get_ports $chain_inputs]
+  set_input_delay {*}$chain_arrival -min 0.0 [get_ports $chain_inputs]
+  set_output_delay {*}$chain_arrival -max $quarter [get_ports $chain_outputs]
+  set_output_delay {*}$chain_arrival -min 0.0 [get_ports $chain_outputs]
+}
+
 # resets
 set resets [get_ports {core_rst_n rx_rst_n out_rst_n apb_rst_n}]
 # bound the reset ports to half a core period instead of timing them to a clock, because they

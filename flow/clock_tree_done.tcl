@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CPR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_clock_balance.tcl]
 
 foreach corner {slow fast} {
   report_clock_latency -scene $corner

@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count 16
 # 4 rows: the serpentine turns once per band
 set band [expr {round(15.12 * $dbu)}]
 set domains {core_clk core rx_clk rx out_clk out apb_clk apb}
@@ -52,22 +51,12 @@ foreach inst [$block getInsts] {
   dict lappend flops [dict get $domains $port] $inst
 }
 
-# chains per domain in proportion to its flip-flops, at least one each: every further chain goes
-# to the domain with the longest chains
-set share {}
-dict for {domain members} $flops {
-  dict set share $domain 1
-}
-for {set given [dict size $share]} {$given < $chain_count} {incr given} {
-  set longest ""
-  dict for {domain members} $flops {
-    set length [expr {[llength $members] / double([dict get $share $domain])}]
-    if {$longest eq "" || $length > $longest_length} {
-      set longest $domain
-      set longest_length $length
-    }
-  }
-  dict incr share $longest
+# Chains per domain in proportion to its flip-flops (13,572 core, 2,091 rx, 433 apb, 95 out), at
+# least one each. The constraints time each scan port against its chain's clock, so the numbers
+# are fixed: core chains first, then rx, apb and out, each domain's from west to east.
+set share {core 12 rx 2 apb 1 out 1}
+if {[lsort [dict keys $share]] ne [lsort [dict keys $flops]]} {
+  error "scan chains: flip-flops in the domains [dict keys $flops], chains for [dict keys $share]"
 }
 
 proc centre {inst} {
@@ -93,11 +82,11 @@ proc serpentine {insts band upwards} {
 # each domain is cut into vertical strips of equal count, one per chain; a chain goes up the west
 # half of its strip and down the east half, so both ends lie on the south edge by the scan ports
 set chains {}
-dict for {domain members} $flops {
+dict for {domain strips} $share {
+  set members [dict get $flops $domain]
   set by_x [lmap item [lsort -integer -index 0 [lmap inst $members { list [lindex [centre $inst] 0] $inst }]] {
     lindex $item 1
   }]
-  set strips [dict get $share $domain]
   set size [llength $by_x]
   for {set strip 0} {$strip < $strips} {incr strip} {
     set first [expr {$strip * $size / $strips}]
@@ -207,14 +196,11 @@ proc output_net {inst} {
   return $net
 }
 
-# stitch: scan_in, flip-flops in order, scan_out; chains numbered from west to east
-set chains [lsort -integer -index 0 [lmap chain $chains {
-  list [lindex [centre [lindex $chain 1 0]] 0] {*}$chain
-}]]
+# stitch: scan_in, flip-flops in order, scan_out
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set number 0
 foreach chain $chains {
-  lassign $chain x domain order
+  lassign $chain domain order
   set previous [input_net $number]
   foreach inst $order {
     set scan_input [$inst findITerm SCD]
