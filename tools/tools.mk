@@ -15,3 +15,11 @@ SYNTH_VERSION = $(SYNTH_TOOL) --version
 
 PNR_EXE := $(shell command -v $(PNR_TOOL))
 PNR_VERSION = $(PNR_TOOL) --version
+
+# every tool of this layer must be installed; a missing one fails
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
+	done
