@@ -18,6 +18,8 @@ module bin_bank #(
   localparam int unsigned ENTRIES = 4;
   localparam logic [MERGE_W-1:0] MERGE_MAX = '1;
   localparam logic [31:0] COUNT_MAX = '1;
+  localparam int unsigned LOW_W = MERGE_W;
+  localparam int unsigned HIGH_W = 32 - MERGE_W;
 
   // merge queue
   logic [1:0] head;
@@ -61,7 +63,12 @@ module bin_bank #(
   logic stage3_forward_recent;
   logic stage3_forward_older;
   logic [31:0] base;
-  logic [32:0] sum;
+  logic [LOW_W:0] low_sum;
+  logic [HIGH_W-1:0] recent_increment;
+  logic [HIGH_W-1:0] older_increment;
+  logic [HIGH_W-1:0] captured_increment;
+  logic [HIGH_W-1:0] high_increment;
+  logic high_full;
   logic [31:0] saturated;
 
   // writes of the last two cycles
@@ -88,7 +95,8 @@ module bin_bank #(
   end
 
   // an update never adds to the entry that issues in the same cycle, because
-  // its count has already gone to the pipeline
+  // that count has already gone to the pipeline, nor to a full entry; it then
+  // takes a new entry
   assign merge = accept & (|entry_match);
   assign allocate = accept & ~(|entry_match);
 
@@ -166,7 +174,9 @@ module bin_bank #(
     end
   end
 
-  // cycle 2: capture at the macro pins, forwarding decided ahead
+  // cycle 2: capture at the macro pins
+  // read data goes into these flip-flops with no logic ahead of them, because
+  // the macro's clock-to-output takes about 6.5 ns of the period
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_captured <= '0;
@@ -175,6 +185,7 @@ module bin_bank #(
     end
   end
 
+  // forwarding decided a cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
@@ -194,24 +205,45 @@ module bin_bank #(
   end
 
   // cycle 3: add, saturate and write on port b
+  // the upper bits of every source are incremented ahead of the forwarding
+  // select, which keeps the select fanout off the carry path
+  assign recent_increment = recent_data[31:LOW_W] + HIGH_W'(1);
+  assign older_increment = older_data[31:LOW_W] + HIGH_W'(1);
+  assign captured_increment = read_captured[31:LOW_W] + HIGH_W'(1);
+
   always_comb begin
     if (stage3_forward_recent) begin
       base = recent_data;
+      high_increment = recent_increment;
     end else if (stage3_forward_older) begin
       base = older_data;
+      high_increment = older_increment;
     end else begin
       base = read_captured;
+      high_increment = captured_increment;
     end
   end
 
-  assign sum = {1'b0, base} + {{(33 - MERGE_W){1'b0}}, stage3_count};
-  assign saturated = sum[32] ? COUNT_MAX : sum[31:0];
+  assign high_full = &base[31:LOW_W];
+  assign low_sum = {1'b0, base[LOW_W-1:0]} + {1'b0, stage3_count};
+
+  always_comb begin
+    if (low_sum[LOW_W] & high_full) begin
+      saturated = COUNT_MAX;
+    end else if (low_sum[LOW_W]) begin
+      saturated = {high_increment, low_sum[LOW_W-1:0]};
+    end else begin
+      saturated = {base[31:LOW_W], low_sum[LOW_W-1:0]};
+    end
+  end
 
   assign write_enable = stage3_valid;
   assign write_address = stage3_address;
   assign write_data = stage3_scan ? '0 : saturated;
 
   // forwarding history
+  // the two writes ahead of each read are kept, since the macro gives
+  // undefined data for a read and a write of one address in one cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recent_valid <= 1'b0;

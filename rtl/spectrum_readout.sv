@@ -168,7 +168,8 @@ module spectrum_readout #(
   end
 
   // counts and addresses are plain storage qualified by the masks, so they
-  // need no reset
+  // need no reset; the rows load through enables, since this unit has no
+  // scan enable for a clock gate
   always_ff @(posedge clk) begin
     for (int r = 0; r < BUFFER_ROWS; r++) begin
       if (readout_busy & returned & (write_row == 1'(r))) begin
