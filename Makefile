@@ -46,7 +46,7 @@ unit:
 	bash tests/unit/run.sh build/unit
 
 formal:
-	cd tests/formal && sby -f -d ../../build/formal bin_bank.sby
+	cd tests/formal && sby -f --prefix ../../build/formal/bin_bank bin_bank.sby prove prove_narrow cover
 
 # sign-off groups, each run in its own folder
 check-bench:

@@ -31,5 +31,8 @@ build_and_run apb_core_tb "$rtl/cpr_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/apb_regs.sv
   "$rtl/core_bridge.sv" "$unit/apb_core_tb.sv"
 build_and_run frame_control_tb "$rtl/cpr_pkg.sv" "$rtl/frame_control.sv" \
   "$unit/frame_control_tb.sv"
+build_and_run spectrum_readout_tb "$rtl/cpr_pkg.sv" "$rtl/crc32_word.sv" "$rtl/spectrum_readout.sv" \
+  "$rtl/output_arbiter.sv" "$unit/spectrum_readout_tb.sv"
+build_and_run link_tb -f "$unit/link_tb.f"
 
 exit $status
