@@ -3,7 +3,8 @@ Runs
 
 Each layout run of ``cpr`` is listed here with the stage that it reached. Slack
 is at the slow corner (1.08 V, 125 C) with 5% derates, and hold is the worst
-of the slow and fast corners. Before the clock tree the clocks are ideal, so
+of the slow and fast corners and, once routed, of both modes, as sign-off
+reads them. Before the clock tree the clocks are ideal, so
 hold figures there are not yet repaired. Overflow is that of global placement
 until a run is routed, and that of global routing after it. Area is the
 standard-cell area without fill, and without the 1.806 mm2 of the twelve
@@ -74,7 +75,25 @@ macros.
      - 0 (2,060 tracks over the adjusted capacity)
      - 0
      - 1.727
-     - ``route_first.rst``
+     - ``route_first.rst``, ``signoff_first.rst``
+   * - scan_clk delayed into each mux, kept port buffers, scan port delays
+     - GDS
+     - +0.25
+     - 0.00
+     - -0.43 (shift)
+     - 0 (2,304 tracks over the adjusted capacity)
+     - 0
+     - 1.739
+     - ``shift_mode.rst``
+   * - scan_clk branches rebuilt, shift hold repaired
+     - GDS
+     - +0.46
+     - 0.00
+     - +0.01 (shift, fast)
+     - 0 (568 tracks over the adjusted capacity)
+     - 0
+     - 1.741
+     - ``shift_mode.rst``
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from
