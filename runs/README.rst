@@ -69,9 +69,9 @@ macros.
      - ``route_first.rst``
    * - first route to GDS
      - GDS
-     - +0.41
+     - +0.34
      - 0.00
-     - +0.06
+     - -1.94 (shift)
      - 0 (2,060 tracks over the adjusted capacity)
      - 0
      - 1.727
