@@ -50,7 +50,7 @@ $(FLOW_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) constraints/cpr_environment.sdc $(SYN
 FLOORPLAN_SETTINGS := flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/tracks.tcl
 PLACE_SETTINGS := flow/place_hooks.tcl flow/read_registers.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/port_buffers.tcl
 CLOCK_TREE_SETTINGS := flow/clock_tree.mk flow/clock_roots.tcl flow/clock_tree_done.tcl flow/scan_clock_balance.tcl
-ROUTING_SETTINGS := flow/routing.mk flow/global_route.tcl
+ROUTING_SETTINGS := flow/routing.mk flow/global_route.tcl flow/global_route_done.tcl
 
 $(FLOW_RESULTS)/floorplan.settings: $(FLOORPLAN_SETTINGS)
 	mkdir -p $(FLOW_RESULTS)
