@@ -96,6 +96,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
+      "+test=clusters",
+      "+test=bins",
+      "+test=readout_stop",
+      "+test=reset_counts",
+      "+test=resets",
+      "+test=stop_restart",
       "+test=smoke"
     ]
   },
