@@ -10,7 +10,7 @@ include tb/bench.mk
 include tools/equiv.mk
 
 .PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
-  check-topmetal2 scan-shift four-state own-checks signoff ci
+  check-topmetal2 scan-shift four-state own-checks views signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -32,6 +32,7 @@ help:
 	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
 	@echo "scan-shift      shift through every scan chain of the final netlist"
 	@echo "four-state      no unknown control output after reset, RTL and final netlist"
+	@echo "views           hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
 	@echo "signoff         every sign-off check and the project's own checks"
 	@echo "ci              what continuous integration runs"
 
@@ -71,6 +72,26 @@ images: place
 
 check-floorplan: place
 	$(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+
+# hand-off views; each timing model is written in a session of its own, from
+# the functional constraints without the driving cells of the ports
+VIEWS := build/views
+VIEWS_RUN := build/views/run
+
+views: gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS_RUN)/constraints
+	cp constraints/cpr_func.sdc constraints/cpr_shift.sdc $(VIEWS)/
+	cp constraints/cpr_func.sdc $(VIEWS_RUN)/constraints/
+	grep -v set_driving_cell constraints/cpr_environment.sdc > $(VIEWS_RUN)/constraints/cpr_environment.sdc
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/cpr.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/cpr.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/cpr.spef
+	for corner in slow typ fast; do \
+	  (cd $(VIEWS_RUN) && VIEW_CORNER=$$corner VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_OUT=$(CURDIR)/$(VIEWS) \
+	    $(PNR_EXE) -no_init -exit $(CURDIR)/flow/views.tcl > $$corner.log 2>&1) || exit 1; \
+	done
+	ls -l $(VIEWS)
 
 # own checks on the routed layout
 check-clocks: gds
