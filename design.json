@@ -103,7 +103,9 @@
       "+test=reset_counts",
       "+test=resets",
       "+test=stop_restart",
-      "+test=smoke"
+      "+test=second_review",
+      "+test=commit_window",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
