@@ -103,7 +103,7 @@
       "+test=reset_counts",
       "+test=resets",
       "+test=stop_restart",
-      "+test=second_review",
+      "+test=reset_cases",
       "+test=commit_window",
       "+test=registers"
     ]
