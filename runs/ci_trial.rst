@@ -1,0 +1,52 @@
+Continuous integration trial
+============================
+
+The integration script was run once from a fresh clone of commit 37f49cc,
+with an empty home folder, before the script was relied on. It passed every
+step in 23 minutes::
+
+   tools: pass
+   unit: pass
+   flow: pass
+   early: pass
+   floorplan: pass
+   equivalence: pass
+   layout: pass
+   function: pass
+   8 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it ran
+     - result
+   * - unit
+     - the unit testbenches of the control, the readout and the links
+     - every check passed
+   * - flow
+     - synthesis, floorplan, power grid, scan, placement, clock tree,
+       routing and GDS at full size
+     - 12 minutes on 8 threads
+   * - early
+     - sign-off's early check on the placed layout, both modes
+     - SIGNOFF PARTIAL; sdc, constrained and exceptions passed
+   * - floorplan
+     - the project's floorplan and scan check on the placed layout
+     - every item passed, utilization 59.4%, 16 chains with 16,191
+       flip-flops
+   * - equivalence
+     - the routed netlist against the RTL, ``scan_en`` held at 0
+     - equivalent
+   * - layout
+     - sign-off's placement, macros, grid, routing, antenna, slack, sdc,
+       constrained and exceptions checks on the routed layout
+     - SIGNOFF PARTIAL; all nine passed, slack in both modes at every corner
+   * - function
+     - sign-off's design, bench and mutant checks, beside the flow
+     - SIGNOFF PARTIAL with mutants open: 24 of 30 caught (80%, at least
+       85%), 14 of 20 in control logic (70%, passed)
+
+The lock check could not run in that clone, since no copy of the
+specification's locked files lay beside it; in continuous integration it
+does.
