@@ -47,14 +47,14 @@ First round
      - Merge only into an entry that is not issuing; forwarding covers a
        new entry.
      - the bin bank's count-conservation proof (``make formal``);
-       ``workload`` (all counts in one bin) and ``banks``
+       ``workload`` (all counts in one bin) and ``bins``
    * - R4
      - The readout clears eight bins a cycle while the link drains 0.64 word
        a cycle, or none while out_clk is stopped, so cleared counts are lost.
      - serious
      - The scan issues an address only with eight words of room reserved;
        intake goes on; every count lands in exactly one readout.
-     - ``readout`` (dense spectrum, out_clk stopped mid-readout, sum over
+     - ``readout_stop`` (dense spectrum, out_clk stopped mid-readout, sum over
        consecutive readouts, CRC-32 and word count)
    * - R5
      - The scan-mode reset bypass sat at the synchronizer, so distribution
@@ -71,7 +71,7 @@ First round
      - Each link is reset as a unit by the link handshake; qualified data
        never changes while its request is visible; the mirror reads stale
        until refreshed; readouts only after the bin clear.
-     - ``resets`` (each reset after odd and even numbers of commits and
+     - ``reset_counts`` (each reset after odd and even numbers of commits and
        readouts, an access and a commit in the first cycle after each reset)
    * - R7
      - A one-sided buffer flush changes several Gray bits at once under the
@@ -80,7 +80,7 @@ First round
      - serious
      - Buffers are reset as a unit through the link; each side clears its
        own pointers on its own clock; see S2 and S3.
-     - ``reset_lengths`` (rx and core resets alone, at the minimum length,
+     - ``resets`` (rx and core resets alone, at the minimum length,
        in each cycle of a beat transfer, from a random start)
    * - R8
      - 120 um bin channels leave 40 um of rows, so bank logic spills far from
@@ -145,7 +145,7 @@ Second reading of the plan
        port gives an early warning on the free core clock, the neighbours
        close their side of the link on their own clocks, and the domain is
        reset 16 cycles later.
-     - ``review_cases`` (apb reset with a commit pending before a trigger;
+     - ``second_review`` (apb reset with a commit pending before a trigger;
        core reset with rx traffic)
    * - C2
      - A core reset mid-frame clears the calibration address registers
@@ -153,7 +153,7 @@ Second reading of the plan
      - serious
      - The core's early warning holds the calibration enables off from 16
        cycles before the reset until it ends.
-     - ``review_cases`` (core reset mid-frame, calibration read back and
+     - ``second_review`` (core reset mid-frame, calibration read back and
        used)
    * - C3
      - With out_clk stopped and the event buffer full, clusters of a frame
@@ -161,7 +161,7 @@ Second reading of the plan
      - serious
      - A marker follows the trigger through the pipeline; the scan starts 8
        cycles after it leaves the cluster queue.
-     - ``review_cases`` (20 queued clusters in one bin, readout after the
+     - ``second_review`` (20 queued clusters in one bin, readout after the
        trigger)
    * - C4
      - The abort rule "seeds whose three rows have arrived" disagrees with a
@@ -169,7 +169,7 @@ Second reading of the plan
      - serious
      - The rule is stated by beats: with beat b of row r read last, rows 0 to
        r-2 and beats 0 to b-1 of row r-1 are decided.
-     - ``review_cases`` (rx_clk stops after row 10, new first beat)
+     - ``second_review`` (rx_clk stops after row 10, new first beat)
 
 Review of the reset, link and clock-stop scheme
 -----------------------------------------------
@@ -198,7 +198,7 @@ Review of the reset, link and clock-stop scheme
        ``core_down`` to 1; the core's reset clears its synchronizer of
        ``peer_down``.
      - the link and buffer unit testbench (overlapping resets);
-       ``reset_lengths``
+       ``resets``
    * - S3
      - A peer clock that returns during a core reset sees stale synchronizers
        and takes beats or gives words while the core is in reset.
@@ -213,37 +213,37 @@ Review of the reset, link and clock-stop scheme
      - serious
      - A link reset cancels them and sets the sticky ``LINK_LOST``; the core
        restarts with the reset settings.
-     - ``resets``
+     - ``reset_counts``, ``registers``
    * - S5
      - A write to ``CAL_PIXEL`` while an access is pending could change the
        pixel that the core writes.
      - serious
      - ``CAL_PIXEL`` and ``CAL_WRITE_DATA`` are copied when the command is
        accepted.
-     - ``review_cases``
+     - ``second_review``
    * - S6
      - Ports stay open for a few cycles after a reset port falls; ``apb_pready``
        falls during an access when the apb domain is reset.
      - minor
      - The bounds are stated; two-cycle accesses are promised outside an apb
        reset only.
-     - ``reset_lengths``
+     - ``resets``
    * - S7
      - A trigger that rose while the core clock was stopped is seen at the
        restart.
      - minor
      - The trigger edge is found on the free core clock, with its samples
        reset to 1.
-     - ``stop_restart``
+     - ``resets`` (a trigger held across a restart)
    * - S8
      - An apb reset clears ``CORE_STOP``; a core reset during a stop keeps the
        apb link down.
      - minor
      - Both outcomes are stated in the specification.
-     - ``stop_restart``
+     - ``second_review``
    * - S9
      - A calibration access could meet the read of beat 511 on the memories.
      - minor
      - The calibration unit gives pixel reads priority and starts a mailbox
        access only when no pixel read is in its pipeline.
-     - ``review_cases`` (calibration write between frames)
+     - ``second_review`` (calibration write between frames)
