@@ -94,6 +94,15 @@ macros.
      - 0
      - 1.741
      - ``shift_mode.rst``
+   * - the same, new cells' nets renamed apart from the cells
+     - sign-off
+     - +0.46
+     - 0.00
+     - +0.04 (functional, fast)
+     - 0
+     - 0
+     - 1.741
+     - ``signoff_second.rst``
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from
@@ -102,4 +111,6 @@ the fragment ``flow/flow.mk`` and run from the checkout's root, also alone as
 first one whose settings changed. The flow works in ``build/flow``, and it
 writes the scan chains' shift order to
 ``build/flow/results/ihp-sg13g2/cpr/base/scan_chains.txt``. Tool versions and
-which tool runs each step are in ``tools/README.rst``.
+which tool runs each step are in ``tools/README.rst``. ``signoff.csv`` holds
+the main figures of the last whole sign-off run, written by the sign-off
+command with ``--record``.
