@@ -145,7 +145,7 @@ Second reading of the plan
        port gives an early warning on the free core clock, the neighbours
        close their side of the link on their own clocks, and the domain is
        reset 16 cycles later.
-     - ``second_review`` (apb reset with a commit pending before a trigger;
+     - ``reset_cases`` (apb reset with a commit pending before a trigger;
        core reset with rx traffic)
    * - C2
      - A core reset mid-frame clears the calibration address registers
@@ -153,7 +153,7 @@ Second reading of the plan
      - serious
      - The core's early warning holds the calibration enables off from 16
        cycles before the reset until it ends.
-     - ``second_review`` (core reset mid-frame, calibration read back and
+     - ``reset_cases`` (core reset mid-frame, calibration read back and
        used)
    * - C3
      - With out_clk stopped and the event buffer full, clusters of a frame
@@ -161,7 +161,7 @@ Second reading of the plan
      - serious
      - A marker follows the trigger through the pipeline; the scan starts 8
        cycles after it leaves the cluster queue.
-     - ``second_review`` (20 queued clusters in one bin, readout after the
+     - ``reset_cases`` (20 queued clusters in one bin, readout after the
        trigger)
    * - C4
      - The abort rule "seeds whose three rows have arrived" disagrees with a
@@ -169,7 +169,7 @@ Second reading of the plan
      - serious
      - The rule is stated by beats: with beat b of row r read last, rows 0 to
        r-2 and beats 0 to b-1 of row r-1 are decided.
-     - ``second_review`` (rx_clk stops after row 10, new first beat)
+     - ``reset_cases`` (rx_clk stops after row 10, new first beat)
 
 Review of the reset, link and clock-stop scheme
 -----------------------------------------------
@@ -220,7 +220,7 @@ Review of the reset, link and clock-stop scheme
      - serious
      - ``CAL_PIXEL`` and ``CAL_WRITE_DATA`` are copied when the command is
        accepted.
-     - ``second_review``
+     - ``reset_cases``
    * - S6
      - Ports stay open for a few cycles after a reset port falls; ``apb_pready``
        falls during an access when the apb domain is reset.
@@ -240,10 +240,10 @@ Review of the reset, link and clock-stop scheme
        apb link down.
      - minor
      - Both outcomes are stated in the specification.
-     - ``second_review``
+     - ``reset_cases``
    * - S9
      - A calibration access could meet the read of beat 511 on the memories.
      - minor
      - The calibration unit gives pixel reads priority and starts a mailbox
        access only when no pixel read is in its pipeline.
-     - ``second_review`` (calibration write between frames)
+     - ``reset_cases`` (calibration write between frames)
