@@ -3,7 +3,7 @@ First route to GDS
 
 The netlist of the current RTL (58,252 cells after synthesis) was taken
 through floorplan, placement, scan stitching, clock tree, timing repair,
-global and detailed routing, fill and GDS with ``make gds``, 14 minutes on
+global and detailed routing, fill and GDS with ``make gds``, about 15 minutes on
 8 threads from synthesis. The router ends with no violation, and the
 project's clock tree check passes every limit on the routed layout. Two
 faults of the power grid and one of the clock tree settings were found on
