@@ -87,7 +87,8 @@ Ports
 Both streams transfer on a rising clock edge at which valid and ready are
 both 1. A word or beat that is offered stays unchanged until it is taken,
 and valid does not fall before that. The block never takes back an offered
-word, except where a reset of the out domain ends it (see `Resets`_).
+word, except where a reset of the out or the core domain ends it (see
+`Resets`_).
 
 Pixel stream
 ------------
@@ -367,7 +368,9 @@ When the link goes down, for a reset of either domain, every pending
 ``COMMIT``, ``READOUT`` and calibration access is cancelled and its status
 bit cleared, and ``LINK_LOST`` is set. It stays 1 until a write of
 ``CLEAR_LINK_LOST``, so that software can tell that requests were lost and
-must be made again. A readout cut by a core reset ends without a trailer.
+must be made again. An apb reset clears ``LINK_LOST`` with the other
+registers, so it reads 0 after an apb reset and is set only by a link that
+goes down while the apb domain is out of reset. A readout cut by a core reset ends without a trailer.
 After a core reset the settings in use are the reset values of the settings
 registers, and ``COMMIT_FRAME`` is 0.
 
