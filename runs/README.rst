@@ -102,7 +102,7 @@ macros.
      - 0
      - 0
      - 1.741
-     - ``signoff_second.rst``
+     - ``signoff_second.rst``, ``signoff_third.rst``
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from
