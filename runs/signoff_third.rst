@@ -1,5 +1,5 @@
-Third sign-off run
-==================
+Third and fourth sign-off runs
+==============================
 
 The layout of ``signoff_second.rst`` was run through the whole sign-off again
 once the testbench had its final runs, with ``signoff run signoff/cpr.toml
@@ -25,3 +25,47 @@ because the testbench's workload changed, and the throughput figure
 by ``signoff run signoff/cpr.toml --only bench,power,goals --record``, which
 passed bench, power and goals again. The static IR drop at the new power is
 0.77 mV (0.06%).
+
+A fourth whole run on the same layout, with the renewed figures, took 23
+minutes and ended with ``SIGNOFF OPEN``: 29 checks passed and only mutants
+stood open, on the testbench's own pending row::
+
+   OPEN  mutants      1 of 2 items passed, 1360 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN cpr (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Slack by path group in that run (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - core_clk
+     - +0.460
+     - +0.154
+     - +3.753
+     - +0.042
+   * - rx_clk
+     - +2.821
+     - +0.277
+     - +4.208
+     - +0.077
+   * - out_clk
+     - +4.651
+     - +0.392
+     - +5.962
+     - +0.145
+   * - apb_clk
+     - +6.926
+     - +0.413
+     - +8.631
+     - +0.139
+   * - scan_clk (shift)
+     - +25.422
+     - +0.271
+     - +27.455
+     - +0.063
