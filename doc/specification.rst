@@ -169,10 +169,14 @@ it cannot arrive ahead of a late clock edge at the fast corner.
 Floorplan
 ---------
 
-The core is 2,750 x 2,115 um (1.3 : 1), and the die adds 40 um on each side
-for the power ring. The starting utilization counts standard cells and
-macros over the core: 1.80 mm2 of cells (the estimate before synthesis) and
-1.81 mm2 of macros over 5.82 mm2 is 62%.
+The core is 2,688.0 x 2,071.44 um (1.30 : 1), 5,600 sites by 548 rows, and the
+die adds 40.32 um on each side and 41.58 um at the top and bottom for the
+power ring, so that the core corner lies on the row grid. The die is then
+2,768.64 x 2,154.60 um, or 5.965 mm2, under the outline limit of 5.98 mm2.
+The core is sized for the specification's 62% starting utilization, which
+counts standard cells and macros over the core: 1.654 mm2 of placed cells
+(scan flip-flops and placement buffers included) and 1.806 mm2 of macros
+over 5.568 mm2 is 62.1%.
 
 .. list-table::
    :header-rows: 1
@@ -200,21 +204,35 @@ macros over the core: 1.80 mm2 of cells (the estimate before synthesis) and
    * - south edge, between the macro groups
      - scan pins
 
-The sizes follow from the macros. A calibration pair is 191.3 + 180 + 191.3
-= 562.7 um wide. Two pairs, one flush with the north edge and one with the
-south edge, are 2 x 784.5 = 1,569 um tall, which leaves 546 um between them,
-or about 470 um inside the 40 um halos, for the pixel pins and buffer (131
-pins at 3.6 um). A bin pair is 219.8 + 200 + 219.8 = 639.5 um wide, and two
-pairs side by side with their halos take about 1,360 um of the width. The
-centre column is what remains, about 790 um at the north and south edges,
-where the APB pins (82) and the scan pins (34) sit. On the east side two
-bin memories stacked are 1,371 um tall, which leaves about 660 um inside the
-halos for the east-middle units and the 66 event pins. Macros keep a 40 um
-halo and sit on the manufacturing grid, flush with the north or south core
-edge.
+The sizes follow from the macros, which are placed first, flush with the
+north or south core edge, turned upright with their pins to a channel, and
+kept 40 um apart from any cell by a halo.
 
-A bin channel of 200 um leaves 120 um of rows after the halos, which holds a
-bank's registers (about 12,000 um2) beside the pins of its read path.
+A calibration pair is 191.34 + 180 + 191.34 = 562.7 um wide. The 180 um
+channel leaves 100 um of rows between the halos, enough for the read
+registers of a pair and their hold cells, in front of the pins that drive
+them (the macros' clock-to-output leaves about 0.5 ns for that wire). Two
+pairs stacked are 2 x 784.48 = 1,569.0 um tall, which leaves 502.5 um
+between them on the west edge, or 422 um inside the halos. That span holds
+the 131 pixel pins (about 3.2 um apart) and the pixel buffer behind them.
+
+A bin pair is 219.77 + 200 + 219.77 = 639.5 um wide. The 200 um channel
+leaves 120 um of rows after the halos, which holds a bank's registers (about
+12,000 um2) beside the pins of its read path. The two pairs of a corner
+stand back to back one halo (40 um) apart, so the bin group is 1,319.1 um
+wide. Two bin memories stacked on the east side are 1,371.0 um tall, which
+leaves 700.4 um between them, or 620 um inside the halos, for the
+east-middle units and the 66 event pins.
+
+The centre column is what remains of the width: 2,688.0 - 562.7 - 1,319.1
+= 806.2 um between the macro groups, 726 um inside the halos. The north
+edge of that span takes the 82 APB, clock, trigger and reset pins, and the
+south edge the 34 scan pins. Against the earlier core of 2,750 x 2,117 um
+the width came out of the centre column and the height out of the west and
+east middle bands, while the macro channels kept their widths, because the
+read registers and bank logic need those rows next to their pins. The
+core_clk trunk from the north pin to the far banks is shorter by the same
+amount.
 
 Power grid and routing
 ----------------------

@@ -25,10 +25,10 @@ export CORNERS = slow fast
 export DONT_USE_CELLS = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 \
                         sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
-# floorplan: a core of 5,730 sites by 560 rows (2,750.4 x 2,116.8 um) inside a margin for the
+# floorplan: a core of 5,600 sites by 548 rows (2,688.0 x 2,071.44 um) inside a margin for the
 # ring of 84 sites (40.32 um) and 11 rows (41.58 um), so that the core corner lies on the row grid
-CORE_WIDTH = 2750.4
-CORE_HEIGHT = 2116.8
+CORE_WIDTH = 2688.0
+CORE_HEIGHT = 2071.44
 MARGIN_X = 40.32
 MARGIN_Y = 41.58
 export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) \

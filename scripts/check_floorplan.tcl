@@ -5,10 +5,10 @@ set cal_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set bin_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # targets
-set core_size {2750.0 2115.0}
+set core_size {2688.0 2071.4}
 set outline_tolerance 3.0
 set ring_margin 40.0
-set utilization_range {59.0 65.0}
+set utilization_range {61.0 63.0}
 set halo 40.0
 set channel [dict create $cal_macro 180.0 $bin_macro 200.0]
 set density_limit 0.90
