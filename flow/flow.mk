@@ -33,7 +33,23 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_H
 
 synth: $(FLOW_NETLIST)
 
-$(FLOW_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) constraints/cpr_environment.sdc $(SYNTH_SCRIPT) design.json
+# Stages are redone when the content of their inputs changes, not their dates: each stamp is
+# rewritten only when the digest of its inputs differs from the one it holds.
+SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_SDC) constraints/cpr_environment.sdc $(SYNTH_SCRIPT)
+
+define update_stamp
+mkdir -p $(FLOW_RESULTS)
+{ sha256sum $(2); echo "$(3)"; } > $(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: stamps-force
+stamps-force:
+
+$(FLOW_RESULTS)/synth.inputs: stamps-force
+	@$(call update_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_TOP) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(FLOW_NETLIST): $(FLOW_RESULTS)/synth.inputs
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	$(SYNTH_VERSION) > $(FLOW_LOGS)/1_2_yosys.log
 	SYNTH_TOP="$(SYNTH_TOP)" SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) \
@@ -52,25 +68,23 @@ PLACE_SETTINGS := flow/place_hooks.tcl flow/read_registers.tcl flow/scan_chains.
 CLOCK_TREE_SETTINGS := flow/clock_tree.mk flow/clock_roots.tcl flow/clock_tree_done.tcl flow/scan_clock_balance.tcl
 ROUTING_SETTINGS := flow/routing.mk flow/global_route.tcl flow/global_route_done.tcl
 
-$(FLOW_RESULTS)/floorplan.settings: $(FLOORPLAN_SETTINGS)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/[2-6]_*
-	touch $@
+# a changed stamp removes the stages that follow from its settings
+define settings_stamp
+$(call update_stamp,$(1).digest,$(2),)
+if [ ! -e $(1) ] || [ $(1).digest -nt $(1) ]; then rm -f $(3); touch $(1); fi
+endef
 
-$(FLOW_RESULTS)/place.settings: $(PLACE_SETTINGS)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/3_[3-9]_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/[4-6]_*
-	touch $@
+$(FLOW_RESULTS)/floorplan.settings: stamps-force
+	@$(call settings_stamp,$@,$(FLOORPLAN_SETTINGS),$(FLOW_RESULTS)/[2-6]_*)
 
-$(FLOW_RESULTS)/clock_tree.settings: $(CLOCK_TREE_SETTINGS)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/[4-6]_*
-	touch $@
+$(FLOW_RESULTS)/place.settings: stamps-force
+	@$(call settings_stamp,$@,$(PLACE_SETTINGS),$(FLOW_RESULTS)/3_[3-9]_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/[4-6]_*)
 
-$(FLOW_RESULTS)/routing.settings: $(ROUTING_SETTINGS)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/[5-6]_*
-	touch $@
+$(FLOW_RESULTS)/clock_tree.settings: stamps-force
+	@$(call settings_stamp,$@,$(CLOCK_TREE_SETTINGS),$(FLOW_RESULTS)/[4-6]_*)
+
+$(FLOW_RESULTS)/routing.settings: stamps-force
+	@$(call settings_stamp,$@,$(ROUTING_SETTINGS),$(FLOW_RESULTS)/[5-6]_*)
 
 floorplan: $(FLOW_NETLIST) $(FLOW_RESULTS)/floorplan.settings
 	$(FLOW_MAKE) floorplan
