@@ -61,8 +61,9 @@ First round
        flip-flops on the chains drove reset pins during shift.
      - serious
      - Bypass after the distribution stage; see also S1.
-     - the scan shift simulation through every chain (open, see the
-       sign-off list)
+     - the scan shift simulation through all 16 chains of the routed
+       netlist (``make scan-shift``), which passes (Project checks, section
+       Scan shift)
    * - R6
      - Handshakes reset from one side only give phantom commits or readouts
        after a core reset; an apb reset during a trigger tears the transfer
