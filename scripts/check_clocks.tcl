@@ -256,30 +256,38 @@ foreach clock [all_clocks] {
   }
 
   # slew at every pin of the tree, the clock pins included
-  if {![dict exists $slew_limits $name]} {
-    report NOTE slew "$name has no clock-path slew limit in $sdc, not checked"
-    continue
-  }
-  set slew_limit [dict get $slew_limits $name]
   set over 0
   set worst 0.0
   set worst_pin ""
-  foreach pin [concat $tree $sinks] {
+  set worst_sink 0.0
+  set slew_limit [expr {[dict exists $slew_limits $name] ? [dict get $slew_limits $name] : 1e30}]
+  set sink_count [llength $sinks]
+  foreach pin [concat $sinks $tree] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} {
+      report FAIL slew "$name has no slew at [get_full_name $pin]"
       continue
     }
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]
     }
+    if {[incr sink_count -1] >= 0} {
+      set worst_sink [expr {max($worst_sink, $slew)}]
+    }
     if {$slew > $slew_limit} {
       incr over
     }
   }
+  set pin_count [expr {[llength $tree] + [llength $sinks]}]
+  if {![dict exists $slew_limits $name]} {
+    report INFO slew [format "%s worst %.3f ns at %s, %.3f ns at the clock pins; no clock-path slew limit in %s" \
+      $name $worst $worst_pin $worst_sink $sdc]
+    continue
+  }
   report [expr {$over == 0 ? "PASS" : "FAIL"}] slew \
-    [format "%s worst %.3f ns (limit %.3f) at %s, %d of %d pins over" $name $worst $slew_limit $worst_pin \
-       $over [expr {[llength $tree] + [llength $sinks]}]]
+    [format "%s worst %.3f ns (limit %.3f) at %s, %.3f ns at the clock pins, %d of %d pins over" $name $worst \
+       $slew_limit $worst_pin $worst_sink $over $pin_count]
 }
 
 puts "DONE $mode $corner failures $failures"
