@@ -65,7 +65,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# floorplan regions: the calibration pairs in the west, the bin groups in the east
+# floorplan regions: the calibration pairs in the west, the bin groups in the east; a path
+# without a capturing clock ends under a set_max_delay bound
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -96,7 +97,9 @@ proc place_of {pin} {
   } elseif {$inst eq "NULL"} {
     return "?"
   } else {
-    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set column [expr {$x < $cal_right ? "west" : ($x > $bin_left ? "east" : "centre")}]
   set offset [expr {$y - [$core yMin]}]
@@ -121,7 +124,7 @@ foreach {delay check} {max setup min hold} {
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     set endpoint [get_property $path_end endpoint]
     set clock [get_property $path_end endpoint_clock]
-    set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    set group [expr {$clock eq "" ? "max_delay" : [get_name $clock]}]
     if {[get_property $endpoint lib_pin_name] in {RESET_B SET_B}} {
       set group "$group/[expr {$check eq "setup" ? "recovery" : "removal"}]"
     }
