@@ -10,7 +10,7 @@ include tb/bench.mk
 include tools/equiv.mk
 
 .PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
-  check-topmetal2 scan-shift four-state own-checks views signoff ci
+  check-topmetal2 scan-shift four-state own-checks views check-views signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -29,10 +29,12 @@ help:
 	@echo "equiv           equivalence of the last netlist with the RTL"
 	@echo "check-clocks    insertion, skew and clock slew per clock, corner and mode"
 	@echo "reset-report    recovery and removal per reset domain at slow and fast"
+	@echo "worst-paths     three worst setup and hold paths per clock group, after sign-off"
 	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
 	@echo "scan-shift      shift through every scan chain of the final netlist"
 	@echo "four-state      no unknown control output after reset, RTL and final netlist"
 	@echo "views           hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
+	@echo "check-views     hand-off views read back and compared with flat timing"
 	@echo "signoff         every sign-off check and the project's own checks"
 	@echo "ci              what continuous integration runs"
 
@@ -73,33 +75,88 @@ images: place
 check-floorplan: place
 	$(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 
-# hand-off views; each timing model is written in a session of its own, from
-# the functional constraints without the driving cells of the ports
-VIEWS := build/views
-VIEWS_RUN := build/views/run
+# hand-off views of the routed block. The database is the flow's final one, or that of the folder
+# in VIEWS_DB_DIR (6_final.odb, .def, .v, .gds), in which case the layout flow is not run.
+VIEWS ?= build/views
+VIEWS_RUN ?= build/views_run
+VIEWS_DB_DIR ?= $(FLOW_RESULTS)
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/cpr/parasitics
+VIEWS_LAYOUT := $(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(VIEWS_DB_DIR))),gds)
 
-views: gds
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS_RUN)/constraints
-	cp constraints/cpr_func.sdc constraints/cpr_shift.sdc $(VIEWS)/
-	cp constraints/cpr_func.sdc $(VIEWS_RUN)/constraints/
-	grep -v set_driving_cell constraints/cpr_environment.sdc > $(VIEWS_RUN)/constraints/cpr_environment.sdc
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/cpr.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/cpr.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/cpr.spef
-	for corner in slow typ fast; do \
-	  (cd $(VIEWS_RUN) && VIEW_CORNER=$$corner VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_OUT=$(CURDIR)/$(VIEWS) \
-	    $(PNR_EXE) -no_init -exit $(CURDIR)/flow/views.tcl > $$corner.log 2>&1) || exit 1; \
+# extraction corners of sign-off and the factor on its nominal capacitance
+VIEWS_CORNERS := slow:slow_1p08V_125C:1.12 typ:typ_1p20V_25C:1 fast:fast_1p32V_m40C:0.88
+
+# Parasitics are extracted from the DEF as sign-off extracts them, and sign-off's own file stands in
+# for a corner's wherever the two agree but for the date. Each SDC and timing model is written in a
+# session with one corner loaded, and the models from the func SDC without its driving cells. The
+# reset report is timed with the parasitics of the views.
+views: $(VIEWS_LAYOUT)
+	rm -rf $(VIEWS) $(VIEWS_RUN) && mkdir -p $(VIEWS) $(VIEWS_RUN)
+	cp $(VIEWS_DB_DIR)/6_final.gds $(VIEWS)/cpr.gds
+	cp $(VIEWS_DB_DIR)/6_final.v $(VIEWS)/cpr.v
+	VIEW_DEF=$(VIEWS_DB_DIR)/6_final.def VIEW_SPEF=$(VIEWS_RUN)/nominal.spef \
+	  openroad -no_init -threads 1 -exit flow/views_parasitics.tcl > $(VIEWS_RUN)/parasitics.log 2>&1
+	grep -q '^\*C_UNIT 1 PF' $(VIEWS_RUN)/nominal.spef
+	for entry in $(VIEWS_CORNERS); do \
+	  IFS=: read corner name scale <<< "$$entry"; \
+	  sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT '$$scale' PF/' $(VIEWS_RUN)/nominal.spef > $(VIEWS)/cpr_$$corner.spef; \
+	  if cmp -s <(grep -v '^\*DATE' $(VIEWS)/cpr_$$corner.spef) <(grep -sv '^\*DATE' $(VIEWS_PARASITICS)/$$name.spef); then \
+	    cp $(VIEWS_PARASITICS)/$$name.spef $(VIEWS)/cpr_$$corner.spef; \
+	    echo "$$corner parasitics: sign-off's $(VIEWS_PARASITICS)/$$name.spef"; \
+	  else \
+	    echo "$$corner parasitics: extracted here, since $(VIEWS_PARASITICS)/$$name.spef is missing or of another layout"; \
+	  fi; \
 	done
+	for mode in func shift; do \
+	  for entry in $(VIEWS_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    VIEW_MODE=$$mode VIEW_SDC=constraints/cpr_$$mode.sdc VIEW_CORNER=$$corner VIEW_NETLIST=$(VIEWS)/cpr.v \
+	      VIEW_SPEF=$(VIEWS)/cpr_$$corner.spef VIEW_OUT=$(VIEWS)/cpr_$${mode}_$$corner.sdc \
+	      openroad -no_init -threads 1 -exit flow/views_sdc.tcl > $(VIEWS_RUN)/sdc_$${mode}_$$corner.log 2>&1 \
+	      && test -s $(VIEWS)/cpr_$${mode}_$$corner.sdc || { tail $(VIEWS_RUN)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	for entry in $(VIEWS_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  lef=$$([ $$corner = slow ] && echo VIEW_LEF=$(VIEWS)/cpr.lef); \
+	  grep -v set_driving_cell $(VIEWS)/cpr_func_$$corner.sdc > $(VIEWS_RUN)/model_$$corner.sdc; \
+	  env VIEW_CORNER=$$corner VIEW_DB=$(VIEWS_DB_DIR)/6_final.odb VIEW_SDC=$(VIEWS_RUN)/model_$$corner.sdc \
+	    VIEW_SPEF=$(VIEWS)/cpr_$$corner.spef VIEW_LIB=$(VIEWS)/cpr_$$corner.lib $$lef \
+	    $(PNR_EXE) -no_init -threads 3 -exit flow/views.tcl > $(VIEWS_RUN)/model_$$corner.log 2>&1 \
+	    && test -s $(VIEWS)/cpr_$$corner.lib || { tail $(VIEWS_RUN)/model_$$corner.log; exit 1; }; \
+	done
+	test -s $(VIEWS)/cpr.lef
+	mkdir -p $(VIEWS_RUN)/parasitics
+	for entry in $(VIEWS_CORNERS); do \
+	  IFS=: read corner name scale <<< "$$entry"; \
+	  ln -s $(abspath $(VIEWS))/cpr_$$corner.spef $(VIEWS_RUN)/parasitics/$$name.spef; \
+	done
+	$(MAKE) -o gds reset-report FLOW_RESULTS=$(abspath $(VIEWS_DB_DIR)) SIGNOFF_SPEF_DIR=$(abspath $(VIEWS_RUN)/parasitics)
+	cp build/reset_report.txt $(VIEWS)/reset_report.txt
 	ls -l $(VIEWS)
 
-# own checks on the routed layout
+# the views read back: the abstract and models linked under a top, and the models' port timing
+# against flat timing of the routed netlist with sign-off's parasitics
+check-views:
+	CHECK_VIEWS_DIR=$(VIEWS) CHECK_VIEWS_PARASITICS=$(VIEWS_PARASITICS) CHECK_VIEWS_WORK=$(VIEWS_RUN)/check \
+	  openroad -no_init -threads 1 -exit scripts/check_views.tcl
+
+# own checks on the routed layout, with sign-off's parasitics of each corner where they are
+# newer than the layout, else the flow's own
+SIGNOFF_SPEF_DIR = $(shell d=$(SIGNOFF_OUT)/cpr/parasitics; \
+  [ $$d/slow_1p08V_125C.spef -nt $(FLOW_RESULTS)/6_final.odb ] && echo $$d)
+
 check-clocks: gds
-	CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(PNR_EXE) -no_init -exit scripts/check_clocks.tcl
+	CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) \
+	  $(PNR_EXE) -no_init -exit scripts/check_clocks.tcl
 
 reset-report: gds
 	RESET_REPORT_DB=$(FLOW_RESULTS)/6_final.odb RESET_REPORT_OUT=build/reset_report.txt \
-	  $(PNR_EXE) -no_init -exit scripts/reset_report.tcl
+	  RESET_REPORT_SPEF_DIR=$(SIGNOFF_SPEF_DIR) $(PNR_EXE) -no_init -exit scripts/reset_report.tcl
+
+worst-paths: gds
+	WORST_PATHS_DB=$(FLOW_RESULTS)/6_final.odb WORST_PATHS_SPEF_DIR=$(SIGNOFF_OUT)/cpr/parasitics \
+	  WORST_PATHS_OUT=build/worst_paths.txt $(PNR_EXE) -no_init -exit scripts/worst_paths.tcl
 
 check-topmetal2: gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds
@@ -114,10 +171,14 @@ four-state: gds
 own-checks: check-clocks reset-report check-topmetal2 scan-shift four-state equiv
 
 # the whole sign-off: the command, then the project's own checks; both must pass
+# SIGNOFF_FLAGS takes --release and --record for a release run
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks worst-paths || status=1; \
 	exit $$status
 
 ci:

@@ -114,7 +114,14 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # parasitics: extracted where the flow wrote them, else estimated from the placement
-set spef [expr {[info exists ::env(CLOCK_CHECK_SPEF)] ? $::env(CLOCK_CHECK_SPEF) : "[file rootname $layout].spef"}]
+set spef [file rootname $layout].spef
+if {[info exists ::env(CLOCK_CHECK_SPEF_DIR)] && $::env(CLOCK_CHECK_SPEF_DIR) ne ""} {
+  set spef $::env(CLOCK_CHECK_SPEF_DIR)/$cell_corner.spef
+  if {![file readable $spef]} {
+    report FAIL input "missing $spef"
+    exit 1
+  }
+}
 if {[file readable $spef]} {
   read_spef $spef
   report NOTE parasitics "extracted, $spef"

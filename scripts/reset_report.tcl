@@ -79,7 +79,15 @@ foreach library $libraries {
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-set spef [expr {[info exists ::env(RESET_REPORT_SPEF)] ? $::env(RESET_REPORT_SPEF) : "[file rootname $layout].spef"}]
+# parasitics of the corner where sign-off extracted them, else the flow's own
+set spef [file rootname $layout].spef
+if {[info exists ::env(RESET_REPORT_SPEF_DIR)] && $::env(RESET_REPORT_SPEF_DIR) ne ""} {
+  set spef $::env(RESET_REPORT_SPEF_DIR)/$cell_corner.spef
+  if {![file readable $spef]} {
+    report FAIL input "missing $spef"
+    exit 1
+  }
+}
 if {[file readable $spef]} {
   read_spef $spef
   report NOTE parasitics "extracted, $spef"
