@@ -30,7 +30,7 @@ macros.
      - 0.099
      - not routed
      - 1.639
-     - ``first_placement.rst``
+     - "First placement"
    * - read registers in channel regions (dropped)
      - placement
      - -0.56
@@ -39,7 +39,7 @@ macros.
      - 0.097
      - not routed
      - 1.641
-     - ``read_registers.rst``
+     - "Read registers at the macro pins"
    * - read registers moved to their pins
      - placement
      - -0.10
@@ -48,7 +48,7 @@ macros.
      - 0.099
      - not routed
      - 1.638
-     - ``read_registers.rst``
+     - "Read registers at the macro pins"
    * - rebuilt from the current netlist
      - placement
      - +0.01
@@ -57,7 +57,7 @@ macros.
      - 0.100
      - not routed
      - 1.641
-     - ``rebuild.rst``
+     - "Rebuild from the current netlist"
    * - clock tree with buffers 200 um apart, grid vias along whole straps
      - global route (failed)
      - +0.57
@@ -66,7 +66,7 @@ macros.
      - 142,748 tracks
      - not routed
      - 1.761
-     - ``route_first.rst``
+     - "First route to GDS"
    * - first route to GDS
      - GDS
      - +0.34
@@ -75,7 +75,7 @@ macros.
      - 0 (2,060 tracks over the adjusted capacity)
      - 0
      - 1.727
-     - ``route_first.rst``, ``signoff_first.rst``
+     - "First route to GDS", "First sign-off run"
    * - scan_clk delayed into each mux, kept port buffers, scan port delays
      - GDS
      - +0.25
@@ -84,7 +84,7 @@ macros.
      - 0 (2,304 tracks over the adjusted capacity)
      - 0
      - 1.739
-     - ``shift_mode.rst``
+     - "Shift mode and ports"
    * - scan_clk branches rebuilt, shift hold repaired
      - GDS
      - +0.46
@@ -93,7 +93,7 @@ macros.
      - 0 (568 tracks over the adjusted capacity)
      - 0
      - 1.741
-     - ``shift_mode.rst``
+     - "Shift mode and ports"
    * - the same, new cells' nets renamed apart from the cells
      - sign-off
      - +0.46
@@ -102,13 +102,22 @@ macros.
      - 0
      - 0
      - 1.741
-     - ``signoff_second.rst``, ``signoff_third.rst``
+     - "Second sign-off run", "Third and fourth sign-off runs"
+   * - core of 2,688.0 x 2,071.44 um at the locked outline (848683b)
+     - sign-off
+     - +0.48
+     - 0.00
+     - +0.05 (functional, fast)
+     - 0 (637 tracks over the adjusted capacity)
+     - 0
+     - 1.763
+     - "Layout at the locked outline"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from
 the fragment ``flow/flow.mk`` and run from the checkout's root, also alone as
 ``make -f flow/flow.mk gds``. Each target reruns only the stages after the
-first one whose settings changed. The flow works in ``build/flow``, and it
+first one whose settings changed in content. The flow works in ``build/flow``, and it
 writes the scan chains' shift order to
 ``build/flow/results/ihp-sg13g2/cpr/base/scan_chains.txt``. Tool versions and
 which tool runs each step are in ``tools/README.rst``. ``signoff.csv`` holds

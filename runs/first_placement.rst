@@ -64,7 +64,7 @@ Results
    * - figure
      - value
    * - flip-flops replaced by ``sg13g2_sdfrbp_1``
-     - 16,189, every flip-flop of the layout (see ``rebuild.rst``)
+     - 16,189, every flip-flop of the layout (see "Rebuild from the current netlist")
    * - cell area after scan replacement and placement
      - 1.639 mm2
    * - utilization (cells and macros over the core)
@@ -101,7 +101,7 @@ Every bin bank's read-data flip-flops lie within 200 um of their macro pins,
 and the channels are 43% to 48% full, so the bank logic stays in its channel.
 Four read-data flip-flops of calibration macro 3
 (``g_macro[3].u_read_word.data_out``, bits 19, 27, 50 and 58) were placed
-236 to 263 um from their pins. ``read_registers.rst`` tells how the flow now
+236 to 263 um from their pins. "Read registers at the macro pins" tells how the flow now
 holds every read-data flip-flop at its pin.
 
 The early sign-off run on the DEF (``signoff run signoff/cpr.toml --early``)

@@ -223,7 +223,7 @@ passes in both modes and at all three corners::
 Not yet checked
 ---------------
 
-- Sign-off figures are in ``signoff_first.rst``.
+- Sign-off figures are in "First sign-off run".
 - The ``scan_en`` tree is deep (see above), which matters only for a capture
   mode, not timed here.
 - The shift mode was not timed by the flow, which repairs the functional mode.

@@ -1,7 +1,7 @@
 Shift mode and ports
 ====================
 
-The first sign-off run (``signoff_first.rst``) met every functional path but
+The first sign-off run ("First sign-off run") met every functional path but
 failed hold in the shift mode, the spread of the port registers in shift,
 the buffers at the ports and the scan ports' delays in the functional mode.
 Two layout runs followed, each checked with ``signoff run --only

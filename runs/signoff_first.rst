@@ -1,7 +1,7 @@
 First sign-off run
 ==================
 
-The routed layout of ``route_first.rst`` (DEF, GDS and the synthesized
+The routed layout of "First route to GDS" (DEF, GDS and the synthesized
 netlist of ``signoff/cpr.toml``) was taken through the whole sign-off run
 with ``signoff run signoff/cpr.toml --out build/signoff/cpr -j 8``. It took
 35 minutes without the kit's extra DRC rules (``[decks] extra_rules =

@@ -1,7 +1,7 @@
 Second sign-off run
 ===================
 
-The layout with the shift-mode and port fixes of ``shift_mode.rst`` was taken
+The layout with the shift-mode and port fixes of "Shift mode and ports" was taken
 through the whole sign-off run with ``signoff run signoff/cpr.toml --out
 build/signoff/cpr -j 8 --record``, again without the kit's extra DRC rules.
 It took 40 minutes and ended with ``SIGNOFF FAIL``: 25 checks passed and 4

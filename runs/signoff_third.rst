@@ -1,7 +1,7 @@
 Third and fourth sign-off runs
 ==============================
 
-The layout of ``signoff_second.rst`` was run through the whole sign-off again
+The layout of "Second sign-off run" was run through the whole sign-off again
 once the testbench had its final runs, with ``signoff run signoff/cpr.toml
 --out build/signoff/cpr -j 8`` and the pending list of the layout emptied. It
 took 24 minutes and ended with ``SIGNOFF FAIL``: 28 checks passed, mutants
