@@ -78,7 +78,8 @@ Ports
    * - ``scan_mode``, ``scan_en``
      - in
      - static, scan_clk
-     - test mode and shift enable, both 0 in functional operation
+     - test mode and shift enable, both 0 in functional operation (see
+       `Scan mode`_)
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - scan_clk
@@ -528,3 +529,31 @@ Resets and clock stops meet as follows:
   cleared on a running clock; commands are refused until then.
 - A reset of rx or out while its clock is stopped takes effect at once; the
   domain leaves reset when its clock returns.
+
+The timing in this section holds in functional operation. With
+``scan_mode`` at 1 the resets follow `Scan mode`_.
+
+Scan mode
+---------
+
+With ``scan_mode`` at 1 every domain runs on ``scan_clk`` through its clock
+mux, and the functional clock ports are not used. ``scan_mode`` is changed
+only while every clock is stopped low, and no reset is needed on either side
+of the change. With ``scan_en`` at 1 the flip-flops shift along the 16 scan
+chains. With ``scan_en`` at 0 (capture) the logic works as in functional
+operation, with these differences:
+
+- Each reset port acts on its whole domain directly, without the early
+  warning and the 16-cycle delay. While ``apb_rst_n`` is low,
+  ``apb_pready`` is 0, and an APB access after the port rises ends within
+  four ``scan_clk`` cycles and reads the reset values.
+- The enables of the calibration and bin memories are held low, so no word
+  is read or written. Each macro keeps the read data of its last read from
+  before capture began. A calibration write completes (``CAL_BUSY`` returns
+  to 0) and leaves the memory unchanged. A readout completes and is counted
+  in ``READOUT_COUNT``, and its bins carry the held read data of the bin
+  memories in place of their counts. The counts stay in the memories for the
+  next readout in functional operation, so the rule that every count is in
+  exactly one readout counts readouts in functional operation only.
+- Events and counts of frames read in capture are not specified, because
+  the calibration that they use is not read.

@@ -58,7 +58,10 @@ hold uncertainty 50 ps. Timing holds at the slow corner (1.08 V, 125 C) and
 at the fast corner, with 5% on-chip variation.
 
 There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
-``shift`` both are 1, and every domain root selects ``scan_clk``. Each root is
+``shift`` both are 1, and every domain root selects ``scan_clk``. With
+``scan_mode`` at 1 and ``scan_en`` at 0 (capture) the logic runs on
+``scan_clk`` with the memories disabled; the Interface chapter gives what is
+seen at the ports then. Each root is
 a clock mux, and the core root continues through one glitch-free root gate
 (a latch-based clock gate with test enable ``scan_mode``) whose enable is the
 synchronized ``CORE_STOP`` bit. Register banks are gated by instances of the
