@@ -105,7 +105,8 @@
       "+test=stop_restart",
       "+test=reset_cases",
       "+test=commit_window",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/interface.rst",
