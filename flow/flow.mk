@@ -101,8 +101,14 @@ route: cts $(FLOW_RESULTS)/routing.settings
 	$(FLOW_MAKE) route
 
 # the final DEF, netlist and GDS
+# the flow's GDS merge runs on every call, so the final files are remade only when the routed
+# database is newer than them
 gds: route
-	$(FLOW_MAKE) finish
+	@if [ -s $(FLOW_RESULTS)/6_final.gds ] && [ $(FLOW_RESULTS)/6_final.gds -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	  echo "final DEF, netlist and GDS are up to date"; \
+	else \
+	  $(FLOW_MAKE) finish; \
+	fi
 
 # picture of the routed block for the documents, drawn at 2.5 um a pixel without the supply
 # nets and then halved
@@ -119,3 +125,5 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+include flow/eco.mk
