@@ -22,6 +22,7 @@ help:
 	@echo "synth           synthesis"
 	@echo "floorplan       floorplan, macros, pins, power grid"
 	@echo "place           scan replacement and placement"
+	@echo "eco             timing and limit repair on the routed layout, run by gds"
 	@echo "early           sign-off's early check on the placed layout"
 	@echo "slack           setup slack per clock on the placed layout"
 	@echo "images          layout picture of the placed block for the documents"
@@ -141,10 +142,9 @@ check-views:
 	CHECK_VIEWS_DIR=$(VIEWS) CHECK_VIEWS_PARASITICS=$(VIEWS_PARASITICS) CHECK_VIEWS_WORK=$(VIEWS_RUN)/check \
 	  openroad -no_init -threads 1 -exit scripts/check_views.tcl
 
-# own checks on the routed layout, with sign-off's parasitics of each corner where they are
-# newer than the layout, else the flow's own
-SIGNOFF_SPEF_DIR = $(shell d=$(SIGNOFF_OUT)/cpr/parasitics; \
-  [ $$d/slow_1p08V_125C.spef -nt $(FLOW_RESULTS)/6_final.odb ] && echo $$d)
+# own checks on the routed layout, with sign-off's parasitics of each corner where that run read
+# this very DEF, else the flow's own
+SIGNOFF_SPEF_DIR = $(shell python3 scripts/signoff_parasitics.py $(SIGNOFF_OUT)/cpr $(FLOW_RESULTS)/6_final.def)
 
 check-clocks: gds
 	CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) \
