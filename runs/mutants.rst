@@ -1,0 +1,132 @@
+Mutants to the bars
+===================
+
+The sign-off command draws 30 mutants over all modules and 20 in the
+control logic, and the bars are 26 of 30 and 14 of 20. The ten-run bench of
+commit 7ae20d7 caught 24 of 30 and 15 of 20. Each survivor was answered with
+a test that shows its change at the ports, written from the specification;
+the RTL and the draw did not change.
+
+Changes to the testbench
+------------------------
+
+- A new run, ``scan_mode``, holds ``scan_mode`` at 1 and ``scan_en`` at 0 with
+  the functional clock ports low, so that ``scan_clk`` clocks every domain
+  through its mux. It writes and reads back a register, checks ``ID``,
+  ``STATUS`` and the mirror, completes a calibration write, runs a readout
+  (header and trailer only, since the memories are disabled), and resets
+  the apb domain through the bypass: ``apb_pready`` must fall within 5 ns
+  with no clock edge, and the first access after the release must end
+  within four ``scan_clk`` cycles and read reset values. Back in functional
+  operation, the calibration written before and the counts stored before
+  must be unchanged. The Interface chapter gained a section on scan mode
+  that states these rules.
+- The ``registers`` run has a new case: eight times, a calibration write is
+  made while a frame is read, and that frame is then cut short by a frame
+  with a photon on the written pixel, whose event must already use the new
+  word.
+
+Result
+------
+
+``signoff run signoff/cpr.toml --only mutants -j 4`` on the eleven-run bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 24 of 30
+     - 27 of 30 (90%)
+     - 26 of 30 (85%)
+   * - control logic
+     - 15 of 20
+     - 15 of 20 (75%, one more proved equivalent)
+     - 14 of 20 (70%)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 16 30
+
+   * - mutant
+     - change
+     - verdict
+     - test
+   * - 4
+     - the calibration mailbox's pending flag inverted after a take
+     - caught
+     - ``registers``, calibration write across aborted frames
+   * - 12
+     - the apb reset distribution's bypass stuck at reset
+     - caught
+     - ``scan_mode``, register write and read-back
+   * - 21
+     - a bin memory's enable not held off in scan mode
+     - caught
+     - ``scan_mode``, readout in capture
+   * - 7
+     - the readout's return address not cleared at the start of a readout
+     - survived
+     - no port can show it (below)
+   * - 11
+     - the cluster queue's ``judged_valid`` stuck at 1
+     - survived
+     - no port can show it (below)
+   * - 29
+     - bank 0's first entry count without reset
+     - survived
+     - no port can show it (below)
+
+Survivors that no port can show
+-------------------------------
+
+Each was also applied by hand to a copy of the RTL and run against every
+run of the bench; all 55 runs passed, as the reasoning below predicts.
+
+- Mutant 7: every readout issues exactly 512 read-and-clear accesses, and
+  each returns while the readout is busy, so the 9-bit return address has
+  wrapped to 0 before the next readout can start. A core reset clears it
+  anyway.
+- Mutant 11: ``judged_valid`` is used only in ``judged_valid & (judged_decide |
+  judged_marker)``, and both other terms are registered from terms that
+  already contain the calibrated data's valid, with the same reset. The AND
+  never changes.
+- Mutant 29: an entry's count is read only while the entry is valid, and an
+  entry becomes valid only by allocation, which loads the count with 1. A
+  reset with the count non-zero followed by traffic shows nothing, which
+  the simulation confirmed.
+- Control mutants 94 and 98 (the mailbox's pixel and active flag taken with
+  ``cal_take`` stuck at 1) matter only if a new calibration request is
+  pending while an older access is in flight. A new request needs the old
+  access acknowledged or a link reset. An access ends within about 18 gated
+  core cycles, while an apb reset of the minimum 200 ns keeps the link down
+  for at least about 41 core cycles, so the old access always completes
+  first. Control mutants 99, 103 and 110 also survive and were not studied.
+
+Seen to fail
+------------
+
+Each new check failed on a copy of the RTL with the change applied by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - message
+   * - mutant 4
+     - ``event 40ca5000fa003e80, expected 40ca50007d001f40 (frame 3 beat 82)``
+   * - mutant 12
+     - ``apb_pready is 0 in scan mode with apb_rst_n high``
+   * - the apb distribution ignores ``scan_mode``
+     - ``first access after an apb reset in scan mode ended 199.0 ns after the release``
+   * - mutant 21
+     - ``readout 1: region 0 bin 9 count 1, expected 0 to 0``
+   * - bin write enable not held off in scan mode
+     - ``readout 2: region 0 bin 9 count 0, expected 1 to 1``
+   * - calibration enable not held off in scan mode
+     - ``calibration of pixel 260 reads ff06ff28, expected 00f900d7``
+
+All eleven runs together take about 10.4 s in the simulator.
