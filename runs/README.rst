@@ -112,6 +112,24 @@ macros.
      - 0
      - 1.763
      - "Layout at the locked outline"
+   * - the same layout with the eleven-run bench, figures recorded (027772d)
+     - sign-off (PASS)
+     - +0.48
+     - 0.00
+     - +0.05 (functional, fast)
+     - 0
+     - 0
+     - 1.763
+     - "Mutants to the bars", "Stop-and-restart run"
+   * - release 1.0 from a fresh clone (027772d)
+     - release sign-off (PASS)
+     - +0.48
+     - 0.00
+     - +0.05 (functional, fast)
+     - 0
+     - 0
+     - 1.763
+     - "Release 1.0"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from

@@ -10,9 +10,11 @@ PASS, FAIL, INFO or NOTE line per item and exits non-zero on any failure. A
 missing input, tool or report section is a failure. Each was seen to fail once
 on a bad input, listed at the end.
 
-Every check passes on the first routed layout of the flow (its final
-database, SPEF, netlist and GDS, with buffers of the clock tree up to 1,000 um
-apart). An earlier clock tree database, built with buffers 200 um apart, failed
+The figures in this record are those of the first routed layout of the flow
+(its final database, SPEF, netlist and GDS, with buffers of the clock tree up
+to 1,000 um apart), on which every check passed. Every check was run again
+on the layout at the locked outline in the release run, with sign-off's
+parasitics of each corner, and passed; those figures are in "Release 1.0". An earlier clock tree database, built with buffers 200 um apart, failed
 the core clock's insertion limit.
 
 Commands
