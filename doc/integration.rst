@@ -1,17 +1,20 @@
 Integration
 ===========
 
-``cpr`` is delivered as a hard macro. The chip places four copies, one per
-sensor tile, between the tile receivers and the output merger.
+``cpr`` is delivered as a flat hard macro. The chip places four copies, one
+per sensor tile, between the tile receivers and the output merger. The
+figures below come from the release run of version 1.0 (Runs, "Release
+1.0"), on the routed layout at the locked outline.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block to
-``build/views``.
+``build/views``, and ``make check-views`` reads them back.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 66
 
    * - file
      - contents
@@ -23,54 +26,215 @@ Views
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
    * - ``cpr.v``
      - routed netlist with the scan chains stitched
-   * - ``cpr.spef``
-     - parasitics extracted by the layout flow
-   * - ``cpr_func.sdc``, ``cpr_shift.sdc``
-     - the block's constraints in the two modes
+   * - ``cpr_slow.spef``, ``cpr_typ.spef``, ``cpr_fast.spef``
+     - parasitics of the three corners, equal to those that sign-off
+       extracted
+   * - ``cpr_func_*.sdc``, ``cpr_shift_*.sdc``
+     - stand-alone constraints of the two modes, one file per corner
+   * - ``reset_report.txt``
+     - recovery and removal slack per reset domain at slow and fast
 
-Each timing model is written in a session with only its own corner loaded,
-from the functional constraints without the driving cells of the ports,
-since a model written with several corners loaded takes the slow corner's
+The project's own SDC sources an environment file and computes each port
+delay from the mean clock arrival at the block's registers with a procedure
+of the sign-off installation. Neither exists at the chip, so the handed-off
+SDCs have the environment merged in and every port delay written as a number:
+the budget plus the mean arrival for an input, the budget less the mean
+arrival for an output, counted from the clock edge at the block's port. The
+mean arrival depends on the corner (rx_clk 1.43 ns at slow, 0.63 ns at fast),
+so there is one file per mode and corner. Each file names the script that
+wrote it on its first line.
+
+Timing models
+-------------
+
+Each model is written in a session with only its own corner loaded, from the
+functional constraints without the driving cells of the ports, since a
+model written with several corners loaded takes the slow corner's
 clock-to-output for the fast view and hides hold misses at the chip. The
-models leave out the block's exceptions that name inner pins (the bounds on
-crossings between clocks), so they are slightly pessimistic for those paths.
+models describe the ``func`` mode only: ``scan_clk``, ``scan_en`` and
+``scan_mode`` have no arcs, and shift timing at the chip uses the netlist
+with the SPEF of the corner.
+
+The setup and hold arcs include the block's 5% on-chip variation. The
+clock-to-output arcs and the insertion (clock tree path) tables are nominal.
+The chip's own derates then apply to the clock-to-output arcs, but the timer
+applies no derate to a model's insertion, so at the chip a model's insertion
+reads about 5% short of flat timing with derates (2.55 against 2.69 ns for
+the latest core_clk register at slow). Chip-level balancing of ``core_clk``
+should use the derated figures in `Clocks`_. Exceptions that name inner pins
+(the bounds on crossings between clocks) are left out of the models, and the
+reset ports have a setup arc to ``core_clk`` in place of the SDC's 4 ns
+bound.
+
+``make check-views`` links the LEF and each model under a one-instance top,
+reads every handed-off SDC on it, and compares each model at slow and fast
+with flat timing of the routed netlist and the same corner's SPEF: input
+setup and hold per port group, clock-to-output early and late per output
+group, and the earliest and latest register insertion of each clock
+(without derates, as the models give it). A figure that differs from flat
+timing by more than 20 ps fails. Table lookup between points, a port's wire
+taken as a pin load, and the four antenna diodes that the routed netlist
+leaves out each move a figure by a few picoseconds, and 20 ps is less than
+half the 50 ps hold uncertainty, so an error within it stays covered at the
+chip. In the release run every one of the 66 items passed, and the largest
+difference was 19 ps (frame_trigger hold at slow).
 
 Physical
 --------
 
-The die is 2,831.04 x 2,199.96 um. Pixel pins are on the west edge, event
-pins on the east edge, APB, trigger, clocks and resets on the north edge,
-and scan pins on the south edge. Signals use Metal1 to Metal5. The supply
-pins are the TopMetal1 straps (VDD and VSS), which the chip feeds from
-TopMetal2 straps crossing the block; the block itself draws no TopMetal2.
-The block's static IR-drop share of 3% is taken at those crossings, every
-200 um, and the chip grid's own drop adds to it.
+The die is 2,768.64 x 2,154.60 um, with the core 40.32 um in from the sides
+and 41.58 um from the top and bottom. Signals use Metal1 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span from the die's corner (um)
+   * - west
+     - 131 pixel stream pins
+     - Metal3
+     - y 866 to 1,288
+   * - east
+     - 66 event stream pins
+     - Metal3
+     - y 810 to 1,355
+   * - north
+     - 91: APB, ``frame_trigger``, the four functional clocks,
+       ``scan_clk`` and the four reset ports
+     - Metal2
+     - x 663 to 1,349
+   * - south
+     - 34: ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Metal2
+     - x 644 to 1,365
+
+The supply pins are the block's TopMetal1 straps: 4 um wide, vertical across
+the whole core, every 30 um, with their left edges at x = 45.32 + 30 k um
+for VDD and 60.32 + 30 k um for VSS. The chip feeds them from horizontal TopMetal2
+straps, which must cross the block at least every 200 um in y, each landing
+on every strap of its net that it crosses. The block itself draws no
+TopMetal2. Static IR drop was taken with one source on a strap of each net
+at every 200 um crossing: the worst drop is 0.064% of the supply on VDD and
+0.063% on VSS at the typical corner with the workload's activity (62.4 mW),
+against the block's share of 3%. The chip grid's own drop adds to it.
 
 Clocks
 ------
 
-The chip clock pad's ``core_clk`` is shared with the merger and the other
-three copies, so the chip tree balances to the block's insertion delay
-(2.41 ns at the slow corner on the first routed layout; the limit is
-3.0 ns). ``rx_clk`` and ``out_clk`` are balanced by the receiver and merger
-links to their own limits of 2.7 ns. Every port budget counts from the mean
-clock arrival at the block's port registers.
+The chip's ``core_clk`` is shared with the merger and the other three
+copies, so the chip tree balances to the block's insertion. The figures
+below are the latest and earliest rising arrival at a register or macro
+clock pin, with sign-off's parasitics and the SDC's derates.
 
-The core clock must run during every reset, because the reset sequencers
-count on it. Each reset port must be held low for at least 200 ns. The
-ports and their effects are in the `Interface` chapter.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow: latest / earliest (ns)
+     - typical
+     - fast
+     - limit: insertion / skew (ns)
+   * - ``core_clk``
+     - 2.67 / 2.30
+     - 1.71 / 1.46
+     - 1.17 / 0.97
+     - 3.0 / 0.6
+   * - ``rx_clk``
+     - 1.54 / 1.45
+     - 0.99 / 0.92
+     - 0.69 / 0.62
+     - 2.7 / 0.5
+   * - ``out_clk``
+     - 1.32 / 1.27
+     - 0.87 / 0.84
+     - 0.61 / 0.59
+     - 2.7 / 0.5
+   * - ``apb_clk``
+     - 0.89 / 0.88
+     - 0.57 / 0.56
+     - 0.38 / 0.37
+     - none
+   * - ``scan_clk`` (shift)
+     - 3.60 / 2.45
+     - 2.28 / 1.59
+     - 1.57 / 1.11
+     - none
+
+The twelve macros are on the ``core_clk`` tree and see it between 2.30 and
+2.37 ns at slow. Every port budget counts from the mean clock arrival at the
+block's registers of that clock, so the chip times its side of each port
+from the clock edge at the block's pin, as the handed-off SDCs do.
+
+``rx_clk`` and ``out_clk`` may stop at any time without warning, and the
+block goes on when they return. ``core_clk`` must run during every reset,
+and it is stopped only on request: the ``CORE_STOP`` bit of ``CONTROL``
+stops it at the block's root gate within 4 core_clk cycles, ``CORE_STOPPED``
+in ``STATUS`` shows when it has stopped, and writing 0 restarts it on a whole
+cycle. The root gate is a latch-based clock gate after the clock mux, so the
+chip may leave ``core_clk`` running at the pin while the block is stopped.
+An apb reset clears ``CORE_STOP`` and so restarts a stopped core clock.
+
+Resets
+------
+
+Each domain has its own reset port, active low and asynchronous at the pin.
+A falling port is seen first on the free core clock, the neighbouring
+domains close their side of each link, and 16 core_clk cycles later the
+domain is reset. A rising port releases the domain 16 core_clk cycles later
+through the domain's own synchronizer. Each port must be low for at least
+200 ns, and the ports may overlap in any way. A reset of one domain alone
+clears that domain and its side of each link, and changes another domain
+only through the link, on that domain's clock: an rx reset aborts the frame
+being read, an out reset loses the words in the event buffer, an apb reset
+clears the registers and pending commands but not the settings in use, and a
+core reset clears the pipeline and the bin memories (a 512-cycle clear) but
+never the calibration memories. The Interface chapter, section Resets, gives
+the full rules.
+
+Recovery and removal slack is positive on every asynchronous reset pin at
+slow and fast. The worst figures per domain are in ``reset_report.txt`` and
+in the README.
 
 Scan
 ----
 
-The 16 chains use ``scan_in[15:0]`` and ``scan_out[15:0]``: chains 0 to 11
-in the core domain, 12 and 13 in the rx domain, 14 in the apb domain and 15
-in the out domain. In the shift mode ``scan_mode`` and ``scan_en`` are 1 and
-every domain runs on ``scan_clk`` at 25 MHz. The macros are not on the
-chains, and their enables are held off while ``scan_mode`` is 1.
+The shift mode sets ``scan_mode`` and ``scan_en`` to 1 and clocks every
+domain from ``scan_clk`` at up to 25 MHz. ``scan_mode`` is changed only
+while every clock is stopped. The functional mode holds both at 0. Every
+flip-flop is on one of 16 chains, stitched by place within its own clock
+domain, so no chain needs a lockup latch. The macros are not on the chains,
+and their enables are held off while ``scan_mode`` is 1.
 
-Hierarchy
----------
+.. list-table::
+   :header-rows: 1
 
-The block is one flat level. Flat timing across a hierarchy does not arise
-inside it; at the chip, the timing models above stand for it.
+   * - chains (``scan_in`` / ``scan_out`` bit)
+     - domain
+     - flip-flops per chain
+   * - 0 to 11
+     - core
+     - 1,131
+   * - 12, 13
+     - rx
+     - 1,045, 1,046
+   * - 14
+     - apb
+     - 433
+   * - 15
+     - out
+     - 95
+
+Not checked
+-----------
+
+- The kit's extra DRC rules and its density rules were not run. The extra
+  rules run on one core and add over an hour at this size, and the metal
+  fill that density needs is left to the chip.
+- The power figure and the IR drop are at the typical corner only, with the
+  workload run's activity.
+- Crosstalk was not analysed. The router's repair warned during placement
+  that one reset net of 629 um could move by 0.63 of the supply when its
+  neighbours switch, and no sign-off check covers it.
+- The LEF was checked for its pins and supplies, not for its obstructions.
