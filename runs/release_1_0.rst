@@ -44,6 +44,13 @@ with ``--release``:
      wire_length_um=5.9716e+06 power_mw=62.448 period_ns=8 setup_slack_ns=0.47797
      hold_slack_ns=0.049491 timed_endpoints=74039 exceptions=12 excepted_endpoints=8910 max_delays_ns=22
 
+The sign-off command takes no ``--record`` in a release run ("CI and
+releases compare figures with the record; write it in a run of your own",
+seen on a first attempt at 138da07). ``runs/signoff.csv`` was therefore
+written by a whole run with ``--record`` on the same layout just before
+(``SIGNOFF PASS``, 29 checks, figures committed in 027772d), and the release
+run's ``record`` check found all 18 figures equal to it.
+
 The other 18 checks passed as well (design, size, structure, equiv,
 crossings, antenna, placement, grid, power, parasitics, electrical, corners,
 macros, rtl, clocks, constrained, exceptions, sdc). DRC ran without the kit's
