@@ -50,3 +50,34 @@ step in 23 minutes::
 The lock check could not run in that clone, since no copy of the
 specification's locked files lay beside it; in continuous integration it
 does.
+
+Second trial
+------------
+
+The script was run again from a fresh clone of commit 9b6863e, with an empty
+home folder and only the machine's tool paths in the environment (``env -i``
+with ``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE``). The
+flow now ends with the ECO stage, the bench has eleven runs, and ``bc`` is
+installed from Debian's packages where it is absent (tried separately with
+the package removed). It passed every step in 22 minutes::
+
+   tools: pass
+   unit: pass
+   flow: pass
+   early: pass
+   floorplan: pass
+   equivalence: pass
+   layout: pass
+   function: pass
+   8 passed, 0 failed
+
+The function step passed coverage and mutants (27 of 30, 15 of 20), the
+floorplan step reported 62.1% utilization, and the layout step's slack
+matched the release run (setup +0.478 ns, hold +0.049 ns). The lock check
+could again not run in that clone.
+
+A trial under a second, unprivileged account failed at once: the machine's
+Python for the sign-off command and the flow links into the administrator's
+home folder, which that account cannot read (``/opt/eda/bin/python3:
+Permission denied``). That is a property of this machine's installation, not
+of the project, and the trial above runs as the account that owns the tools.
