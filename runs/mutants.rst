@@ -130,3 +130,31 @@ Each new check failed on a copy of the RTL with the change applied by hand:
      - ``calibration of pixel 260 reads ff06ff28, expected 00f900d7``
 
 All eleven runs together take about 10.4 s in the simulator.
+
+After the release
+-----------------
+
+The control survivors 99, 103 and 110 were studied after release 1.0. The
+``bins`` run gained a case that holds updates behind readout scans in banks 5
+and 7 (a frame with one pixel in every eighth row and column, and one with
+pairs of repeated bins, each triggered four times in mid-frame), so that
+updates to several addresses merge and allocate while the queue's head
+issues. It catches mutant 110 (an allocation that overwrites an entry still
+waiting to be written), which failed with ``readout 5: region 13 bin 13 count
+4, expected 1 to 3``. The control draw now catches 16 of 20, and the draw of
+all modules still 27 of 30 (``signoff run --only
+lock,design,bench,coverage,mutants``, every check passed).
+
+Two more survivors can change no port, and their hand-applied copies pass
+every run:
+
+- Mutant 103 keeps an update from merging into entry 0 while another entry
+  issues, so the update takes a new entry. The count is still written once
+  to the same address. The queue fills a little sooner and a count may move
+  to the next readout, both of which the specification leaves free while a
+  readout runs and frames are read.
+- Mutant 99 changes the stored kind of a calibration access only while the
+  APB side of the link is closed. No access can be pending then, and every
+  ``CAL_COMMAND`` loads the kind afresh when it is accepted.
+
+Control mutants 94 and 98, with the reasons above, also remain.
