@@ -229,9 +229,14 @@ and their enables are held off while ``scan_mode`` is 1.
 Not checked
 -----------
 
-- The kit's extra DRC rules and its density rules were not run. The extra
-  rules run on one core and add over an hour at this size, and the metal
-  fill that density needs is left to the chip.
+- Sign-off's DRC runs without the kit's extra rules. The kit's whole deck,
+  run once on the release GDS, flags off-grid Metal1 pins inside the 1P
+  macros (as in the macro's own GDS) and 6 Metal2 endcap markers (M2.c1)
+  inside the 2P macros, which appear once the macro is turned upright as the
+  floorplan places it. Nothing in the block's own cells and wiring is
+  flagged. These stay open with the kit's macros.
+- The density rules were not run. The metal fill that they need is left to
+  the chip.
 - The power figure and the IR drop are at the typical corner only, with the
   workload run's activity.
 - Crosstalk was not analysed. The router's repair warned during placement
