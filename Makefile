@@ -171,7 +171,8 @@ four-state: gds
 own-checks: check-clocks reset-report check-topmetal2 scan-shift four-state equiv
 
 # the whole sign-off: the command, then the project's own checks; both must pass
-# SIGNOFF_FLAGS takes --release and --record for a release run
+# SIGNOFF_FLAGS takes --release for a release run, or --record in a run of its own, since the
+# command compares a release with the recorded figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
