@@ -177,9 +177,15 @@ die adds 40.32 um on each side and 41.58 um at the top and bottom for the
 power ring, so that the core corner lies on the row grid. The die is then
 2,768.64 x 2,154.60 um, or 5.965 mm2, under the outline limit of 5.98 mm2.
 The core is sized for the specification's 62% starting utilization, which
-counts standard cells and macros over the core: 1.654 mm2 of placed cells
-(scan flip-flops and placement buffers included) and 1.806 mm2 of macros
-over 5.568 mm2 is 62.1%.
+counts standard cells and macros over the core.
+
+Every macro stands in one of the kit's own orientations and none is turned
+by a quarter. Both macros have all signal pins on the south edge of their
+LEF, on Metal2, so R0 faces the pins south and MX north. The kit's DRC deck
+reports M2.c1 inside the 2P macro whenever one layout holds the 2P macro in
+two orientations, although each orientation alone passes (Runs, "Macro
+orientations under the kit's whole DRC deck"). All eight bin memories are
+therefore R0, while the calibration memories pair R0 with MX.
 
 .. list-table::
    :header-rows: 1
@@ -187,68 +193,107 @@ over 5.568 mm2 is 62.1%.
    * - region
      - contents
    * - north-west and south-west corners
-     - calibration memories in two face-to-face pairs turned upright (191 um
-       wide, 784 um tall), pins inward to a 180 um channel that holds their
-       pin registers and hold cells
+     - a calibration pair each, flush with the west edge and with the north
+       or south edge: an MX macro below an R0 macro, pins facing across a
+       180 um channel that holds their read registers and hold cells
    * - west middle
-     - pixel pins, rx input registers, pixel buffer
-   * - centre, full height, about 790 um wide
-     - calibration lanes on its west side, then the row window, the cluster
-       lanes and the cluster queue
-   * - north-east and south-east
-     - bin memories upright in two face-to-face pairs per side (220 + 200 +
-       220 um), pins into 200 um channels that hold their bank logic
+     - pixel pins, rx input registers, pixel buffer, calibration lanes
+   * - north-east corner
+     - bin memories 0 to 3 in two rows of two, all R0: the upper row flush
+       with the north edge faces a 200 um channel, the lower row faces the
+       east middle band
+   * - south-east corner
+     - bin memories 4 to 7 in two rows of two, all R0: the lower row faces a
+       100 um channel along the south edge, the upper row a 200 um channel
+       between the rows
    * - east middle
-     - dispatch, event formatting, arbiter, readout, event buffer, event
-       pins
-   * - north edge, between the macro groups
-     - APB pins and registers near the middle, ``core_clk`` at the middle,
-       ``rx_clk`` at the west end of the span, ``out_clk`` at the east end
-   * - south edge, between the macro groups
-     - scan pins
+     - bank logic of the north-east lower row, dispatch, event formatting,
+       arbiter, readout, event buffer, event pins
+   * - centre column
+     - row window, cluster lanes, cluster queue, APB registers under the
+       north pins
+   * - north edge, centre span
+     - the 91 APB, clock, trigger and reset pins, with ``rx_clk`` at the west
+       end, ``out_clk`` at the east end and ``core_clk`` in the middle
+   * - south edge, centre span
+     - the 34 scan pins
 
-The sizes follow from the macros, which are placed first, flush with the
-north or south core edge, turned upright with their pins to a channel, and
-kept 40 um apart from any cell by a halo.
+The sizes follow from the macros, which are placed first and kept 40 um from
+any cell by a halo.
 
-A calibration pair is 191.34 + 180 + 191.34 = 562.7 um wide. The 180 um
-channel leaves 100 um of rows between the halos, enough for the read
-registers of a pair and their hold cells, in front of the pins that drive
-them (the macros' clock-to-output leaves about 0.5 ns for that wire). Two
-pairs stacked are 2 x 784.48 = 1,569.0 um tall, which leaves 502.5 um
-between them on the west edge, or 422 um inside the halos. That span holds
-the 131 pixel pins (about 3.2 um apart) and the pixel buffer behind them.
+A calibration pair is 191.34 + 180 + 191.34 = 562.68 um tall and 784.48 um
+wide. The channel leaves 100 um of rows between the halos for the read
+registers of the pair and their hold cells, in front of the pins that drive
+them (the macros' clock-to-output leaves about 0.5 ns for that wire). Between
+the two pairs the west edge keeps 2,071.44 - 2 x 562.68 = 946.08 um, or
+866 um inside the halos, for the 131 pixel pins.
 
-A bin pair is 219.77 + 200 + 219.77 = 639.5 um wide. The 200 um channel
-leaves 120 um of rows after the halos, which holds a bank's registers (about
-12,000 um2) beside the pins of its read path. The two pairs of a corner
-stand back to back one halo (40 um) apart, so the bin group is 1,319.1 um
-wide. Two bin memories stacked on the east side are 1,371.0 um tall, which
-leaves 700.4 um between them, or 620 um inside the halos, for the
-east-middle units and the 66 event pins.
+A bin column is 685.49 um wide and the two columns of a corner stand 80 um
+apart, so a bin group is 1,450.98 um wide. The macros block Metal2 to Metal4,
+so the gap between the columns is the only way north or south for the
+eastern half of each channel. With a gap of one halo (40 um) the global
+route of the first layout was tightest there, at 127% of what detailed
+routing can fill: 161 nets joined the eastern half of the south-east channel
+to the east middle band, against about 100 Metal2 and Metal4 tracks through
+the gap, and one of them was routed over 1,713 um for a 350 um span (Runs,
+"Layout with unturned macros"). Twice the gap gives twice the tracks.
 
-The centre column is what remains of the width: 2,688.0 - 562.7 - 1,319.1
-= 806.2 um between the macro groups, 726 um inside the halos. The north
-edge of that span takes the 82 APB, clock, trigger and reset pins, and the
-south edge the 34 scan pins. Against the earlier core of 2,750 x 2,117 um
-the width came out of the centre column and the height out of the west and
-east middle bands, while the macro channels kept their widths, because the
-read registers and bank logic need those rows next to their pins. The
-core_clk trunk from the north pin to the far banks is shorter by the same
-amount.
+The north-east group is 219.77 + 200 + 219.77 = 639.54 um tall. Its upper
+row's 200 um channel leaves 120 um of rows after the halos for two banks'
+registers and logic beside their pins, and its lower row's pins open onto
+the east middle band. The south-east group is 100 + 219.77 + 200 + 219.77 =
+739.54 um tall, because its lower row faces the south edge: the 100 um
+channel there leaves 60 um of rows for that row's read registers and bank
+logic. Between the groups the east edge keeps 2,071.44 - 639.54 - 739.54 =
+692.36 um, or 612 um inside the halos, for the 66 event pins and the units
+behind them.
+
+The centre column is what remains of the width at the north and south
+edges: 2,688.0 - 784.48 - 1,450.98 = 452.54 um between the groups, 372.5 um
+inside the halos. Its north edge takes the 91 APB, clock, trigger and reset
+pins (47 APB inputs, 34 APB outputs, 5 clocks, 4 resets and
+``frame_trigger``), about 4.1 um apart, and its south edge the 34 scan pins.
+The middle band between the corner groups spans the whole width.
 
 Power grid and routing
 ----------------------
 
 Signals route on Metal1 to Metal5, and the grid is on Metal5 and TopMetal1.
-Once a macro is upright its Metal4 supply strips (VDD!, VDDARRAY! and VSS!)
-run parallel to the Metal5 straps, so TopMetal1 straps cross every macro and
-join each strip by stacked vias, and VDDARRAY! joins VDD. Metal5 straps serve
-the cell area. The block's supply pins are TopMetal1 straps, which the chip
+Metal5 straps over the rails serve the cell area, and TopMetal1 straps, 4 um
+wide at a pitch of 30 um, run north-south over the whole core, the macros
+included. The block's supply pins are these TopMetal1 straps, which the chip
 feeds from TopMetal2 straps crossing the block every 200 um; those crossings
 are the sources for static IR drop. The block draws no TopMetal2. Static drop
 is at most 3% of the supply on each rail. That figure is the block's share of
 the chip's budget, since the drops of the chip grid and the block add.
+
+In the kit's orientation the macros' Metal4 supply strips run north-south,
+parallel to the TopMetal1 straps, so TopMetal1 cannot reach them by stacked
+vias alone. Each macro carries a grid of its own: Metal5 straps 2 um wide
+running east-west over it, one VDD and one VSS strap every 30 um and 15 um
+apart, joined to every Metal4 strip they cross and to each TopMetal1 strap
+above. Any band 32 um tall holds a whole strap of each net, so the straps
+reach the short VDD! strips at the pin edge in either orientation. Metal1 to
+Metal4 are obstructed over the macros, so these straps take only Metal5
+tracks there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pin
+     - Metal4 strips
+     - reached by
+   * - ``VDD!``
+     - at the pin edge, 38.8 um tall on the 1P macro and 47.0 um on the 2P,
+       and a few strips of full height
+     - the VDD straps across that band (one whole strap in every
+       orientation used), then TopMetal1
+   * - ``VDDARRAY!``
+     - over the array, above the ``VDD!`` band
+     - the VDD straps over the array; the pin joins VDD
+   * - ``VSS!``
+     - full height, between the VDD strips
+     - every VSS strap
 
 Scan
 ----

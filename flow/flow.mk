@@ -64,7 +64,7 @@ $(FLOW_NETLIST): $(FLOW_RESULTS)/synth.inputs
 # the layout flow is told the netlist is current, so a new netlist or a changed setting
 # removes the stages that follow from it
 FLOORPLAN_SETTINGS := flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/tracks.tcl
-PLACE_SETTINGS := flow/place_hooks.tcl flow/read_registers.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/port_buffers.tcl
+PLACE_SETTINGS := flow/place_start.tcl flow/place_hooks.tcl flow/read_registers.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/port_buffers.tcl
 CLOCK_TREE_SETTINGS := flow/clock_tree.mk flow/clock_roots.tcl flow/clock_tree_done.tcl flow/scan_clock_balance.tcl
 ROUTING_SETTINGS := flow/routing.mk flow/global_route.tcl flow/global_route_done.tcl
 

@@ -31,8 +31,14 @@ add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# memories: the Metal4 supply strips are horizontal once a macro is upright, so the TopMetal1
-# straps above reach them by stacked vias. A VDD strap every 30 um crosses even the short VDD!
-# strip at the pin edge, 39 um long on the 1P macro and 47 um on the 2P one.
+# memories: in the kit's orientation each macro's Metal4 supply strips (VDD!, VDDARRAY! and
+# VSS!) run north-south, parallel to the TopMetal1 straps, so a grid of Metal5 straps running
+# east-west over each macro crosses every strip and is joined to TopMetal1 above. The short
+# VDD! strips at the pin edge (38.8 um tall on the 1P macro, 47.0 um on the 2P) are reached
+# wherever the macro stands: straps of each net repeat every 30 um, VDD and VSS 15 um apart,
+# so any band 32 um tall (the pitch plus a strap) holds a whole strap of each net. Metal1 to
+# Metal4 are obstructed over the macros, so the straps take only Metal5 tracks there.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -halo {0 0 0 0}
-add_pdn_connect -grid memories -layers {Metal4 TopMetal1}
+add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 30.0 -offset 6.0 -spacing 13.0
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}

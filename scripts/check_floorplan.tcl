@@ -10,7 +10,11 @@ set outline_tolerance 3.0
 set ring_margin 40.0
 set utilization_range {61.0 63.0}
 set halo 40.0
-set channel [dict create $cal_macro 180.0 $bin_macro 200.0]
+set cal_channel 180.0
+set bin_channel 200.0
+set bin_edge_channel 100.0
+set bin_column_gap 80.0
+set span_ports {north 91 south 34}
 set density_limit 0.90
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
@@ -84,12 +88,9 @@ report utilization [expr {$utilization >= [lindex $utilization_range 0] && $util
   [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2; aim %s%%)" $utilization \
     [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] [join $utilization_range " to "]]
 
-# macros on the grid, upright, flush with the north or south core edge
+# macros on the grid
 set grid [expr {round([$tech getManufacturingGrid])}]
-set upright {R90 R270 MXR90 MYR90}
 set off_grid {}
-set lying {}
-set loose {}
 foreach inst $macros {
   set box [$inst getBBox]
   foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
@@ -98,19 +99,187 @@ foreach inst $macros {
       break
     }
   }
-  if {[$inst getOrient] ni $upright} {
-    lappend lying "[$inst getName] [$inst getOrient]"
-  }
-  if {[$box yMax] != [$core yMax] && [$box yMin] != [$core yMin]} {
-    lappend loose [$inst getName]
-  }
 }
 report macro_grid [expr {[llength $macros] == 12 && ![llength $off_grid]}] \
   "[llength $macros] macros, off the [um $grid] um grid: [llength $off_grid] $off_grid"
-report macro_upright [expr {[llength $macros] && ![llength $lying]}] "not upright: [llength $lying] $lying"
-report macro_flush [expr {[llength $macros] && ![llength $loose]}] "not on the north or south core edge: [llength $loose] $loose"
 
-# pins of each macro face its partner across the channel, which faces back
+# groups by master and core half, split into columns
+proc by_y {insts} {
+  set keyed [lmap inst $insts { list [[$inst getBBox] yMin] $inst }]
+  return [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+}
+proc columns_of {insts} {
+  set columns {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set found -1
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+      set first [[lindex $columns $index 0] getBBox]
+      if {[$box xMin] < [$first xMax] && [$box xMax] > [$first xMin]} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend columns [list $inst]
+    } else {
+      lset columns $found end+1 $inst
+    }
+  }
+  set keyed [lmap column $columns { list [[[lindex $column 0] getBBox] xMin] [by_y $column] }]
+  return [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+}
+proc box_of {insts} {
+  set box [[lindex $insts 0] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+set kinds [dict create $cal_macro calibration $bin_macro bin]
+proc kind_of {inst} {
+  global kinds
+  set master [[$inst getMaster] getName]
+  return [expr {[dict exists $kinds $master] ? [dict get $kinds $master] : $master}]
+}
+set group_names {{calibration north} {calibration south} {bin north} {bin south}}
+set members [dict create]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set half [expr {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax] ? "north" : "south"}]
+  dict lappend members "[kind_of $inst] $half" $inst
+}
+set groups [dict create]
+set group_boxes [dict create]
+foreach name $group_names {
+  if {[dict exists $members $name]} {
+    dict set groups $name [columns_of [dict get $members $name]]
+    dict set group_boxes $name [box_of [dict get $members $name]]
+  }
+}
+set grouped [expr {[dict size $groups] == 4 && [dict size $members] == 4}]
+if {$grouped} {
+  set cal_north [dict get $group_boxes {calibration north}]
+  set cal_south [dict get $group_boxes {calibration south}]
+  set bin_north [dict get $group_boxes {bin north}]
+  set bin_south [dict get $group_boxes {bin south}]
+}
+
+# orientation
+# every bin macro must be R0: the kit's DRC deck flags M2.c1 inside the 2P macro as soon as
+# it stands in two orientations in one layout, though each orientation alone is clean
+set allowed [dict create calibration {R0 MX} bin {R0}]
+set orient_count [dict create]
+set turned {}
+foreach inst $macros {
+  set kind [kind_of $inst]
+  set orient [$inst getOrient]
+  dict incr orient_count "$kind $orient"
+  if {![dict exists $allowed $kind] || $orient ni [dict get $allowed $kind]} {
+    lappend turned "[$inst getName] $orient"
+  }
+}
+foreach half {north south} {
+  set pair {}
+  if {[dict exists $members "calibration $half"]} {
+    set pair [lsort [lmap inst [dict get $members "calibration $half"] { $inst getOrient }]]
+  }
+  if {$pair ne {MX R0}} {
+    lappend turned "calibration $half pair [expr {[llength $pair] ? $pair : "missing"}]"
+  }
+}
+set counts [lmap {key count} [lsort -stride 2 -index 0 $orient_count] { list $key $count }]
+report macro_orientation [expr {[llength $macros] && ![llength $turned]}] \
+  "[join [lmap item $counts { join $item " " }] {, }]; faults: [llength $turned] $turned"
+
+# flush with the corners, except the south-east lower row, which keeps an edge channel
+set loose {}
+dict for {name columns} $groups {
+  lassign $name kind half
+  set wanted [expr {$name eq {bin south} ? round($bin_edge_channel * $dbu) : 0}]
+  foreach column $columns {
+    if {$half eq "north"} {
+      set outer [lindex $column end]
+      set offset [expr {[$core yMax] - [[$outer getBBox] yMax]}]
+    } else {
+      set outer [lindex $column 0]
+      set offset [expr {[[$outer getBBox] yMin] - [$core yMin]}]
+    }
+    if {abs($offset - $wanted) > $grid} {
+      lappend loose "[$outer getName] $half [format %.3f [um $offset]]"
+    }
+  }
+  if {$kind eq "calibration"} {
+    foreach inst [concat {*}$columns] {
+      set offset [expr {[[$inst getBBox] xMin] - [$core xMin]}]
+      if {abs($offset) > $grid} {
+        lappend loose "[$inst getName] west [format %.3f [um $offset]]"
+      }
+    }
+  } else {
+    foreach inst [lindex $columns end] {
+      set offset [expr {[$core xMax] - [[$inst getBBox] xMax]}]
+      if {abs($offset) > $grid} {
+        lappend loose "[$inst getName] east [format %.3f [um $offset]]"
+      }
+    }
+  }
+}
+report macro_flush [expr {$grouped && ![llength $loose]}] \
+  "[dict size $groups] of 4 corner groups, bin south row $bin_edge_channel um above the edge, the others on it,\
+ off by more than [um $grid] um: [llength $loose] $loose"
+
+# one calibration column per west corner, two bin columns side by side per east corner
+set misfits {}
+foreach name $group_names {
+  if {![dict exists $groups $name]} {
+    lappend misfits "$name missing"
+    continue
+  }
+  set columns [dict get $groups $name]
+  set wanted [expr {[lindex $name 0] eq "bin" ? 2 : 1}]
+  set shape [lmap column $columns { llength $column }]
+  if {$shape ne [lrepeat $wanted 2]} {
+    lappend misfits "$name columns of $shape"
+    continue
+  }
+  if {$wanted == 2} {
+    lassign $columns west east
+    set gap [expr {[lindex [box_of $east] 0] - [lindex [box_of $west] 2]}]
+    if {abs($gap - round($bin_column_gap * $dbu)) > $grid} {
+      lappend misfits "$name columns [format %.3f [um $gap]] um apart"
+    }
+    foreach lower $west upper $east {
+      if {abs([[$lower getBBox] yMin] - [[$upper getBBox] yMin]) > $grid} {
+        lappend misfits "$name rows differ at [$lower getName]"
+      }
+    }
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other getId] <= [$inst getId]} continue
+    if {[$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax]
+        && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+      lappend misfits "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+set shapes {}
+dict for {name box} $group_boxes {
+  lassign $box x0 y0 x1 y1
+  lappend shapes [format "%s %.2f x %.2f at (%.2f, %.2f)" $name [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [um $x0] [um $y0]]
+}
+report macro_places [expr {$grouped && ![llength $misfits]}] "[join $shapes {, }]; faults: [llength $misfits] $misfits"
+
+# what the pins of each macro face
 proc pin_side {inst} {
   set box [$inst getBBox]
   set sum 0.0
@@ -118,47 +287,134 @@ proc pin_side {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin [$iterm getBBox]
-    set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
     incr count
   }
+  if {$count == 0} {
+    return none
+  }
   set middle [expr {$sum / $count}]
-  if {$middle > [$box xMax] - 0.1 * [$box getDX]} {
-    return east
-  } elseif {$middle < [$box xMin] + 0.1 * [$box getDX]} {
-    return west
+  if {$middle > [$box yMax] - 0.1 * [$box getDY]} {
+    return north
+  } elseif {$middle < [$box yMin] + 0.1 * [$box getDY]} {
+    return south
   }
   return none
 }
+set pin_edges {R0 south MX north}
 set facing {}
 foreach inst $macros {
   dict set facing $inst [pin_side $inst]
 }
+
+# a calibration macro faces its partner's pins and a bin macro the back of the next one in
+# its column; the lowest bin row faces the east middle band in the north-east, where a channel
+# and a halo must stay clear, and the core edge in the south-east
+set roles [dict create]
+dict for {name columns} $groups {
+  lassign $name kind half
+  foreach column $columns {
+    foreach inst $column {
+      if {$kind eq "calibration"} {
+        dict set roles $inst pins
+      } elseif {$inst ne [lindex $column 0]} {
+        dict set roles $inst back
+      } elseif {$half eq "north"} {
+        dict set roles $inst band
+      } else {
+        dict set roles $inst edge
+      }
+    }
+  }
+}
+set role_width [dict create pins $cal_channel back $bin_channel band [expr {$bin_channel + $halo}] edge $bin_edge_channel]
+set role_text [dict create pins "partner pins at $cal_channel um" back "a bin back at $bin_channel um" \
+  band "the east middle band, clear for [expr {$bin_channel + $halo}] um" edge "the core edge at $bin_edge_channel um"]
+
 set astray {}
-set partners {}
+set strips [dict create]
+set reaches [dict create]
+set faced [dict create pins 0 back 0 band 0 edge 0]
 foreach inst $macros {
   set box [$inst getBBox]
   set side [dict get $facing $inst]
+  set role [expr {[dict exists $roles $inst] ? [dict get $roles $inst] : "unknown"}]
+  set width [expr {[dict exists $role_width $role] ? round([dict get $role_width $role] * $dbu) : 0}]
+  dict set reaches $inst [expr {$role eq "band" ? round($bin_channel * $dbu) : $width}]
   set nearest ""
-  set gap 1e12
+  set gap 0
+  if {$side eq "north"} {
+    set gap [expr {[$core yMax] - [$box yMax]}]
+  } elseif {$side eq "south"} {
+    set gap [expr {[$box yMin] - [$core yMin]}]
+  }
   foreach other $macros {
     set other_box [$other getBBox]
-    if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
-    set distance [expr {$side eq "east" ? [$other_box xMin] - [$box xMax] : [$box xMin] - [$other_box xMax]}]
+    if {$side eq "none" || $other eq $inst || [$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} continue
+    set distance [expr {$side eq "north" ? [$other_box yMin] - [$box yMax] : [$box yMin] - [$other_box yMax]}]
     if {$distance >= 0 && $distance < $gap} {
       set nearest $other
       set gap $distance
     }
   }
-  set wanted [dict get $channel [[$inst getMaster] getName]]
-  set back [expr {$side eq "east" ? "west" : "east"}]
-  if {$side eq "none" || $nearest eq "" || abs([um $gap] - $wanted) > 0.01 || [dict get $facing $nearest] ne $back} {
-    lappend astray "[$inst getName] pins $side"
+
+  set toward [expr {$side eq "north" ? "south" : "north"}]
+  if {$side eq "none"} {
+    set faces nothing
+  } elseif {$nearest eq ""} {
+    set faces [format "the core edge at %.2f um" [um $gap]]
   } else {
-    dict set partners $inst $nearest
+    set faces [format "%s of %s at %.2f um" [expr {[dict get $facing $nearest] eq $toward ? "pins" : "back"}] \
+      [$nearest getName] [um $gap]]
   }
+  set exact [expr {abs($gap - $width) <= $grid}]
+  switch $role {
+    pins {
+      set passed [expr {$nearest ne "" && [kind_of $nearest] eq "calibration" && [dict get $facing $nearest] eq $toward && $exact}]
+    }
+    back {
+      set passed [expr {$nearest ne "" && [kind_of $nearest] eq "bin" && [dict get $facing $nearest] eq $side && $exact}]
+    }
+    band {
+      set passed [expr {$gap >= $width}]
+    }
+    edge {
+      set passed [expr {$nearest eq "" && $exact}]
+    }
+    default {
+      set passed 0
+    }
+  }
+  set orient [$inst getOrient]
+  set expected [expr {[dict exists $pin_edges $orient] ? [dict get $pin_edges $orient] : "none"}]
+  if {!$passed || $side eq "none" || $side ne $expected} {
+    set want [expr {[dict exists $role_text $role] ? [dict get $role_text $role] : "a known macro"}]
+    lappend astray "[$inst getName] $orient pins $side face $faces, should face $want"
+    continue
+  }
+  dict incr faced $role
+  if {$role eq "band"} continue
+
+  # the channel strip in front of the pins
+  if {$nearest eq ""} {
+    lassign [list [$box xMin] [$box xMax]] x0 x1
+    set edge [expr {$side eq "north" ? [$core yMax] : [$core yMin]}]
+  } else {
+    set other_box [$nearest getBBox]
+    set x0 [expr {max([$box xMin], [$other_box xMin])}]
+    set x1 [expr {min([$box xMax], [$other_box xMax])}]
+    set edge [expr {$side eq "north" ? [$other_box yMin] : [$other_box yMax]}]
+  }
+  if {$side eq "north"} {
+    lassign [list [$box yMax] $edge] y0 y1
+  } else {
+    lassign [list $edge [$box yMin]] y0 y1
+  }
+  dict set strips "channel_[um $x0]_[um $y0]" [list $x0 $y0 $x1 $y1]
 }
 report macro_pins [expr {[llength $macros] && ![llength $astray]}] \
-  "pins not facing a partner across a channel of [dict values $channel] um: [llength $astray] $astray"
+  "facing partner pins [dict get $faced pins], a bin back [dict get $faced back], the east middle band\
+ [dict get $faced band], the south core edge [dict get $faced edge]; astray: [llength $astray] $astray"
 
 # halos
 set no_halo {}
@@ -219,6 +475,91 @@ foreach bterm [$block getBTerms] {
 }
 report pin_sides [expr {$port_count && ![llength $misplaced]}] \
   "$port_count ports, on the wrong side: [llength $misplaced] [lrange $misplaced 0 9]"
+
+# pin spans between the macro groups and their halos
+set span_halo 0
+set without_halo 0
+foreach inst $macros {
+  set box [$inst getHalo]
+  if {$box eq "NULL"} {
+    incr without_halo
+  } else {
+    set span_halo [expr {max($span_halo, [$box xMin], [$box yMin], [$box xMax], [$box yMax])}]
+  }
+}
+set spans {}
+if {$grouped && !$without_halo && $span_halo > 0} {
+  dict set spans west [list [expr {[lindex $cal_south 3] + $span_halo}] [expr {[lindex $cal_north 1] - $span_halo}]]
+  dict set spans east [list [expr {[lindex $bin_south 3] + $span_halo}] [expr {[lindex $bin_north 1] - $span_halo}]]
+  dict set spans north [list [expr {[lindex $cal_north 2] + $span_halo}] [expr {[lindex $bin_north 0] - $span_halo}]]
+  dict set spans south [list [expr {[lindex $cal_south 2] + $span_halo}] [expr {[lindex $bin_south 0] - $span_halo}]]
+}
+
+# a port counts at its pin centre, because the pin placer keeps the centre inside a region
+# and the last pin of a span can stand out by part of its width
+set outside {}
+set inside [dict create west {} east {} north {} south {}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set side [port_side $bterm]
+  if {![dict exists $spans $side]} continue
+  set box [$bterm getBBox]
+  if {$side in {west east}} {
+    set position [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  } else {
+    set position [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  lassign [dict get $spans $side] low high
+  if {$position < $low || $position > $high} {
+    lappend outside "[$bterm getName] $side [format %.2f [um $position]]"
+  } else {
+    dict lappend inside $side [list $position [$bterm getName]]
+  }
+}
+
+set span_faults {}
+if {![dict size $spans]} {
+  lappend span_faults "no spans: [dict size $groups] of 4 groups, $without_halo macros without a halo"
+}
+dict for {side count} $span_ports {
+  if {[llength [dict get $inside $side]] != $count} {
+    lappend span_faults "$side holds [llength [dict get $inside $side]] not $count"
+  }
+}
+set north_ports [lsort -real -index 0 [dict get $inside north]]
+set centre_offset ""
+if {[llength $north_ports]} {
+  if {[lindex $north_ports 0 1] ne "rx_clk"} {
+    lappend span_faults "[lindex $north_ports 0 1] westernmost on the north"
+  }
+  if {[lindex $north_ports end 1] ne "out_clk"} {
+    lappend span_faults "[lindex $north_ports end 1] easternmost on the north"
+  }
+  lassign [dict get $spans north] low high
+  set found [lsearch -index 1 -exact -inline $north_ports core_clk]
+  if {$found eq ""} {
+    lappend span_faults "core_clk not on the north span"
+  } else {
+    set centre_offset [expr {[lindex $found 0] - ($low + $high) / 2.0}]
+    if {abs($centre_offset) > 0.1 * ($high - $low)} {
+      lappend span_faults "core_clk [format %.2f [um $centre_offset]] um off the middle"
+    }
+  }
+}
+set figures {}
+dict for {side span} $spans {
+  lassign $span low high
+  lappend figures [format "%s %.2f to %.2f um %d ports" $side [um $low] [um $high] [llength [dict get $inside $side]]]
+}
+if {[llength $north_ports]} {
+  lappend figures "north from [lindex $north_ports 0 1] to [lindex $north_ports end 1]"
+}
+if {$centre_offset ne ""} {
+  lassign [dict get $spans north] low high
+  lappend figures [format "core_clk %.2f um from the middle (limit %.2f)" [um $centre_offset] [um [expr {0.1 * ($high - $low)}]]]
+}
+report pin_spans [expr {![llength $outside] && ![llength $span_faults]}] \
+  "[join $figures {, }]; outside: [llength $outside] [lrange $outside 0 9]; faults: [llength $span_faults] $span_faults"
 
 # routing layers: the flow's settings, signal wires and pins, and the grid
 set settings [open $config_file]
@@ -391,11 +732,12 @@ if {$stitched != $scan} {
 report scan_chains [expr {$scan > 0 && ![llength $faults]}] \
   "$stitched of $scan flip-flops on $chain_count chains ([join $lengths {, }]); faults: [llength $faults] [lrange $faults 0 4]"
 
-# read data registers within one channel width of the macro pin that drives them
+# read data registers within the width of the channel their macro pin faces, or of a bin
+# channel where the pins face the east middle band
 set stray_reads {}
 set reads 0
 foreach inst $macros {
-  set reach [expr {round([dict get $channel [[$inst getMaster] getName]] * $dbu)}]
+  set reach [dict get $reaches $inst]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set pin [$iterm getBBox]
@@ -429,35 +771,14 @@ proc row_area {x0 y0 x1 y1} {
   return $area
 }
 set regions {}
-set cal_right [$core xMin]
-set bin_left [$core xMax]
-set cal_low [$core yMax]
-set cal_high [$core yMin]
-set bin_low [$core yMax]
-set bin_high [$core yMin]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq $cal_macro} {
-    set cal_right [expr {max($cal_right, [$box xMax])}]
-    if {[$box yMin] == [$core yMin]} { set cal_low [expr {min($cal_low, [$box yMax])}] }
-    if {[$box yMax] == [$core yMax]} { set cal_high [expr {max($cal_high, [$box yMin])}] }
-  } else {
-    set bin_left [expr {min($bin_left, [$box xMin])}]
-    if {[$box yMin] == [$core yMin]} { set bin_low [expr {min($bin_low, [$box yMax])}] }
-    if {[$box yMax] == [$core yMax]} { set bin_high [expr {max($bin_high, [$box yMin])}] }
-  }
+if {$grouped} {
+  set cal_right [expr {max([lindex $cal_north 2], [lindex $cal_south 2])}]
+  set bin_left [expr {min([lindex $bin_north 0], [lindex $bin_south 0])}]
+  dict set regions west_middle [list [$core xMin] [lindex $cal_south 3] $cal_right [lindex $cal_north 1]]
+  dict set regions centre [list $cal_right [$core yMin] $bin_left [$core yMax]]
+  dict set regions east_middle [list $bin_left [lindex $bin_south 3] [$core xMax] [lindex $bin_north 1]]
 }
-dict set regions west_middle [list [$core xMin] $cal_low $cal_right $cal_high]
-dict set regions centre [list $cal_right [$core yMin] $bin_left [$core yMax]]
-dict set regions east_middle [list $bin_left $bin_low [$core xMax] $bin_high]
-dict for {inst partner} $partners {
-  set box [$inst getBBox]
-  set partner_box [$partner getBBox]
-  if {[$box xMax] <= [$partner_box xMin]} {
-    dict set regions "channel_[um [$box xMax]]_[um [$box yMin]]" \
-      [list [$box xMax] [$box yMin] [$partner_box xMin] [$box yMax]]
-  }
-}
+set regions [dict merge $regions $strips]
 set dense {}
 set figures {}
 dict for {name box} $regions {
@@ -478,7 +799,8 @@ dict for {name box} $regions {
     lappend dense $name
   }
 }
-report densities [expr {![llength $dense]}] "limit $density_limit: [join $figures {, }]"
+report densities [expr {$grouped && ![llength $dense]}] \
+  "limit $density_limit[expr {$grouped ? "" : ", no middle regions without the four groups"}]: [join $figures {, }]"
 
 puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
 exit [expr {$failures ? 1 : 0}]
