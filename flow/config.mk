@@ -47,6 +47,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.68
+export PRE_GLOBAL_PLACE_TCL = $(CPR_ROOT)/flow/place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(CPR_ROOT)/flow/place_hooks.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -54,6 +55,10 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # timing repair
+# Setup is repaired with 0.4 ns in hand: the calibration read data runs round the lower macro
+# of its pair, and such paths lost up to 0.47 ns from the global-route estimate to extraction
+# after detailed routing.
+export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 
 include $(CPR_ROOT)/flow/clock_tree.mk
