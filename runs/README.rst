@@ -130,6 +130,42 @@ macros.
      - 0
      - 1.763
      - "Release 1.0"
+   * - 1.1: face-to-face bin pairs, 40 um between them
+     - sign-off slack and electrical
+     - +0.13
+     - 0.00
+     - +0.03 (functional, fast)
+     - 0 (4,638 tracks over the adjusted capacity)
+     - 0
+     - not read
+     - "Layout with unturned macros"
+   * - 1.1: all bin memories R0, 80 um between the columns
+     - GDS (ECO stage failed)
+     - -0.01
+     - -0.02
+     - +0.12
+     - 0
+     - 0
+     - not read
+     - "Layout with unturned macros"
+   * - 1.1: setup repaired with 0.4 ns in hand
+     - GDS
+     - +0.18
+     - 0.00
+     - +0.02 (functional, fast)
+     - 0 (2,481 tracks over the adjusted capacity)
+     - 0
+     - not read
+     - "Layout with unturned macros"
+   * - 1.1: long reset nets spaced, ECO stage on hold (f4093f0)
+     - GDS
+     - +0.34
+     - 0.00
+     - +0.06 (functional, fast)
+     - 0 (2,718 tracks over the adjusted capacity)
+     - 0
+     - 1.793
+     - "Layout with unturned macros"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from

@@ -64,8 +64,10 @@ from face-to-face bin pairs (R0 above MX) to rows of R0 macros
 (Specification, section Floorplan). The 1P macro showed no M2.c1 in any
 mix and keeps its face-to-face pairs of R0 and MX.
 
-A run of the deck in flat mode on the 2P pair in R0 and MX was started to
-tell whether the marker is real or comes from the deep mode's handling of
-orientations; its result is given below when it ended.
+The same GDS with the 2P macro in R0 and in MX, run again in flat mode
+(``--run_mode=flat``, 20 minutes), passed the whole deck: the four M2.c1
+markers come from the deep mode's handling of a cell placed in several
+orientations, not from the drawn layout. The chip's DRC may run in either
+mode, so the floorplan keeps to what passes in both.
 
-Run times were 5 to 8 minutes per GDS on one to two cores.
+The deep-mode runs took 5 to 8 minutes per GDS on one to two cores.
