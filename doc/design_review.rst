@@ -8,7 +8,10 @@ reason for none) and the test or run that covers it. Bench runs are named by
 their ``+test`` argument. Rows R1 to R13 are from the first round on the
 plan. Rows C1 to C4 are cases of a second reading of the plan. The reset,
 link and clock-stop scheme that answers them changed the architecture, so it
-was reviewed again in the same way, which gave rows S1 to S9.
+was reviewed again in the same way, which gave rows S1 to S9. The floorplan of
+release 1.1, with every macro in the kit's orientation, was reviewed in the
+same way, which gave rows F1 and F2. Rows F3 to F7 record the other changes
+of that release and the faults that its layout runs showed.
 
 First round
 -----------
@@ -248,3 +251,70 @@ Review of the reset, link and clock-stop scheme
      - The calibration unit gives pixel reads priority and starts a mailbox
        access only when no pixel read is in its pipeline.
      - ``reset_cases`` (calibration write between frames)
+
+Release 1.1 floorplan
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - The north span between the macro groups holds 91 pins (47 APB
+       inputs, 34 APB outputs, 5 clocks, 4 resets and ``frame_trigger``),
+       not 82.
+     - minor
+     - The specification carries the count, and the pins stand about 4 um
+       apart.
+     - floorplan check, item ``pin_spans`` (91 north, 34 south)
+   * - F2
+     - The fix for the M2.c1 markers rested on the 2P macro passing in R0
+       alone, while the lower macro of every pair was to be MX.
+     - minor
+     - The whole deck was run on the macros in every orientation before the
+       first layout. A 2P macro in two orientations in one layout gives
+       M2.c1 in deep mode, so all bin memories are R0 (see F3).
+     - Runs, "Macro orientations under the kit's whole DRC deck"
+   * - F3
+     - Face-to-face bin pairs hold the 2P macro in R0 and MX, which the
+       kit's deck flags.
+     - serious
+     - Bin memories in rows of R0 macros; the south-east lower row faces a
+       100 um channel along the core edge.
+     - floorplan check, items ``macro_orientation`` and ``macro_pins``; the
+       whole deck on the release GDS
+   * - F4
+     - A 40 um gap between the bin columns is the only way north or south
+       for the eastern half of each bin channel, and was the global route's
+       tightest spot (127%), with one net detoured to 1,713 um.
+     - serious
+     - The columns stand 80 um apart.
+     - floorplan check, item ``macro_places``; Runs, "Layout with unturned
+       macros" (global route)
+   * - F5
+     - Calibration read data runs round the lower macro of its pair and lost
+       0.47 ns between the global-route estimate and extraction.
+     - serious
+     - Setup is repaired with 0.4 ns in hand in the flow.
+     - sign-off slack; Runs, "Layout with unturned macros"
+   * - F6
+     - A reset net crossing the gap between the bin columns runs 300 um with
+       no row for a buffer, and the router's estimate warned of crosstalk on
+       it.
+     - minor
+     - Reset nets longer than 200 um get twice the minimum spacing.
+     - Runs, "Layout with unturned macros" (the estimate at global route);
+       crosstalk itself is not analysed
+   * - F7
+     - Unturned, the macros' Metal4 supply strips run parallel to the
+       TopMetal1 straps and no stacked via reaches them.
+     - serious
+     - East-west Metal5 straps over each macro, a VDD and a VSS strap every
+       30 um, joined to the strips and to TopMetal1.
+     - sign-off grid and ir
+
