@@ -3,8 +3,8 @@ Integration
 
 ``cpr`` is delivered as a flat hard macro. The chip places four copies, one
 per sensor tile, between the tile receivers and the output merger. The
-figures below come from the release run of version 1.0 (Runs, "Release
-1.0"), on the routed layout at the locked outline.
+figures below come from the release run of version 1.1 (Runs, "Release
+1.1"), on the routed layout at the locked outline.
 
 Views
 -----
@@ -40,7 +40,7 @@ of the sign-off installation. Neither exists at the chip, so the handed-off
 SDCs have the environment merged in and every port delay written as a number:
 the budget plus the mean arrival for an input, the budget less the mean
 arrival for an output, counted from the clock edge at the block's port. The
-mean arrival depends on the corner (rx_clk 1.43 ns at slow, 0.63 ns at fast),
+mean arrival depends on the corner (rx_clk 1.53 ns at slow, 0.70 ns at fast),
 so there is one file per mode and corner. Each file names the script that
 wrote it on its first line.
 
@@ -59,7 +59,7 @@ The setup and hold arcs include the block's 5% on-chip variation. The
 clock-to-output arcs and the insertion (clock tree path) tables are nominal.
 The chip's own derates then apply to the clock-to-output arcs, but the timer
 applies no derate to a model's insertion, so at the chip a model's insertion
-reads about 5% short of flat timing with derates (2.55 against 2.69 ns for
+reads about 5% short of flat timing with derates (2.64 against 2.78 ns for
 the latest core_clk register at slow). Chip-level balancing of ``core_clk``
 should use the derated figures in `Clocks`_. Exceptions that name inner pins
 (the bounds on crossings between clocks) are left out of the models, and the
@@ -77,7 +77,29 @@ taken as a pin load, and the four antenna diodes that the routed netlist
 leaves out each move a figure by a few picoseconds, and 20 ps is less than
 half the 50 ps hold uncertainty, so an error within it stays covered at the
 chip. In the release run every one of the 66 items passed, and the largest
-difference was 19 ps (frame_trigger hold at slow).
+difference was 15 ps (hold of the pixel inputs at slow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - model insertion, slow: earliest / latest (ns)
+     - fast
+   * - ``core_clk``
+     - 2.27 / 2.64
+     - 0.97 / 1.16
+   * - ``rx_clk``
+     - 1.50 / 1.56
+     - 0.67 / 0.72
+   * - ``out_clk``
+     - 1.52 / 1.60
+     - 0.64 / 0.66
+   * - ``apb_clk``
+     - 0.75 / 0.78
+     - 0.32 / 0.34
+
+These are the models' own nominal figures, as ``make check-views`` read them
+from the release run's views.
 
 Physical
 --------
@@ -95,30 +117,85 @@ and 41.58 um from the top and bottom. Signals use Metal1 to Metal5.
    * - west
      - 131 pixel stream pins
      - Metal3
-     - y 866 to 1,288
+     - y 666 to 1,510
    * - east
      - 66 event stream pins
      - Metal3
-     - y 810 to 1,355
+     - y 912 to 1,254
    * - north
      - 91: APB, ``frame_trigger``, the four functional clocks,
-       ``scan_clk`` and the four reset ports
+       ``scan_clk`` and the four reset ports; ``rx_clk`` at x 884.6,
+       ``core_clk`` at 1,055.5, ``out_clk`` at 1,221.6
      - Metal2
-     - x 663 to 1,349
+     - x 885 to 1,222
    * - south
      - 34: ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - Metal2
-     - x 644 to 1,365
+     - x 865 to 1,237
+
+The spans are those of the pin centres. Each lies between the macro groups
+of its edge and their 40 um halos.
+
+The twelve macros stand in the kit's own orientations, none turned by a
+quarter. Both macros have their signal pins on the south edge of their LEF,
+so R0 faces the pins south and MX north. The lower-left corners below are in
+the block's coordinates, from the die's corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - macro
+     - orientation
+     - lower-left corner (um)
+     - pins face
+   * - calibration 0 and 1 (north-west)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R0 above, MX below
+     - (40.32, 1,921.68) and (40.32, 1,550.34)
+     - each other, across a 180 um channel
+   * - calibration 2 and 3 (south-west)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R0 above, MX below
+     - (40.32, 412.92) and (40.32, 41.58)
+     - each other, across a 180 um channel
+   * - bins 0 and 2 (north-east, upper row)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - R0
+     - (1,277.34, 1,893.25) and (2,042.83, 1,893.25)
+     - a 200 um channel above the lower row
+   * - bins 1 and 3 (north-east, lower row)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - R0
+     - (1,277.34, 1,473.48) and (2,042.83, 1,473.48)
+     - the east middle band
+   * - bins 4 and 6 (south-east, upper row)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - R0
+     - (1,277.34, 561.35) and (2,042.83, 561.35)
+     - a 200 um channel above the lower row
+   * - bins 5 and 7 (south-east, lower row)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - R0
+     - (1,277.34, 141.58) and (2,042.83, 141.58)
+     - a 100 um channel along the south edge
 
 The supply pins are the block's TopMetal1 straps: 4 um wide, vertical across
-the whole core, every 30 um, with their left edges at x = 45.32 + 30 k um
-for VDD and 60.32 + 30 k um for VSS. The chip feeds them from horizontal TopMetal2
+the whole core, every 30 um, centred at x = 45.32 + 30 k um for VDD and
+60.32 + 30 k um for VSS, together with the TopMetal1 sides of the power ring
+(VDD 10 um wide at x 26.32 and 2,732.32, VSS at x 12.32 and 2,746.32). The chip feeds them from horizontal TopMetal2
 straps, which must cross the block at least every 200 um in y, each landing
 on every strap of its net that it crosses. The block itself draws no
 TopMetal2. Static IR drop was taken with one source on a strap of each net
-at every 200 um crossing: the worst drop is 0.064% of the supply on VDD and
-0.063% on VSS at the typical corner with the workload's activity (62.4 mW),
+at every 200 um crossing: the worst drop is 0.048% of the supply on VDD and
+on VSS at the typical corner with the workload's activity (62.5 mW),
 against the block's share of 3%. The chip grid's own drop adds to it.
+
+The abstract LEF obstructs Metal1 to TopMetal1 over the whole die, one
+rectangle per layer, so the chip routes nothing across the block below
+TopMetal2 and reaches it only at its pins. Over the macros the block's own
+Metal5 straps and signal wires and the TopMetal1 straps lie under that
+obstruction. TopMetal2 is left free for the chip's supply straps.
 
 Clocks
 ------
@@ -137,33 +214,33 @@ clock pin, with sign-off's parasitics and the SDC's derates.
      - fast
      - limit: insertion / skew (ns)
    * - ``core_clk``
-     - 2.67 / 2.30
-     - 1.71 / 1.46
-     - 1.17 / 0.97
+     - 2.77 / 2.38
+     - 1.78 / 1.51
+     - 1.22 / 1.02
      - 3.0 / 0.6
    * - ``rx_clk``
-     - 1.54 / 1.45
-     - 0.99 / 0.92
-     - 0.69 / 0.62
+     - 1.63 / 1.58
+     - 1.08 / 1.03
+     - 0.76 / 0.70
      - 2.7 / 0.5
    * - ``out_clk``
-     - 1.32 / 1.27
-     - 0.87 / 0.84
-     - 0.61 / 0.59
+     - 1.68 / 1.59
+     - 1.05 / 1.02
+     - 0.69 / 0.67
      - 2.7 / 0.5
    * - ``apb_clk``
-     - 0.89 / 0.88
-     - 0.57 / 0.56
-     - 0.38 / 0.37
+     - 0.81 / 0.79
+     - 0.52 / 0.50
+     - 0.35 / 0.33
      - none
    * - ``scan_clk`` (shift)
-     - 3.60 / 2.45
-     - 2.28 / 1.59
-     - 1.57 / 1.11
+     - 3.56 / 2.77
+     - 2.27 / 1.80
+     - 1.57 / 1.24
      - none
 
-The twelve macros are on the ``core_clk`` tree and see it between 2.30 and
-2.37 ns at slow. Every port budget counts from the mean clock arrival at the
+The twelve macros are on the ``core_clk`` tree and see it between 2.38 and
+2.66 ns at slow. Every port budget counts from the mean clock arrival at the
 block's registers of that clock, so the chip times its side of each port
 from the clock edge at the block's pin, as the handed-off SDCs do.
 
@@ -230,16 +307,20 @@ Not checked
 -----------
 
 - Sign-off's DRC runs without the kit's extra rules. The kit's whole deck,
-  run once on the release GDS, flags off-grid Metal1 pins inside the 1P
-  macros (as in the macro's own GDS) and 6 Metal2 endcap markers (M2.c1)
-  inside the 2P macros, which appear once the macro is turned upright as the
-  floorplan places it. Nothing in the block's own cells and wiring is
-  flagged. These stay open with the kit's macros.
+  run once on the release GDS, flags only off-grid Metal1 pins inside the
+  four 1P macros, four times the count of the macro's own GDS. Nothing in
+  the block's own cells and wiring, and nothing in the 2P macros, is
+  flagged. The off-grid pins stay open with the kit's macro. The deck flags
+  M2.c1 inside the 2P macro whenever a layout holds it in two orientations
+  (in deep mode only), so a chip that places further 2P macros in another
+  orientation than R0 may see those markers in the block too.
 - The density rules were not run. The metal fill that they need is left to
   the chip.
 - The power figure and the IR drop are at the typical corner only, with the
   workload run's activity.
-- Crosstalk was not analysed. The router's repair warned during placement
-  that one reset net of 629 um could move by 0.63 of the supply when its
-  neighbours switch, and no sign-off check covers it.
-- The LEF was checked for its pins and supplies, not for its obstructions.
+- Crosstalk was not analysed, and no sign-off check covers it. Reset nets
+  longer than 200 um are routed at twice the minimum spacing, after the
+  router's estimate warned about a 337 um reset net between the bin
+  columns; with the spacing its estimate at global route warns about none.
+- ``make check-views`` checks the LEF's pins and supplies, not its
+  obstructions, which were only read from the file.

@@ -197,7 +197,8 @@ therefore R0, while the calibration memories pair R0 with MX.
        or south edge: an MX macro below an R0 macro, pins facing across a
        180 um channel that holds their read registers and hold cells
    * - west middle
-     - pixel pins, rx input registers, pixel buffer, calibration lanes
+     - pixel pins, rx input registers, pixel buffer, calibration lanes of
+       the north-west pair, row window
    * - north-east corner
      - bin memories 0 to 3 in two rows of two, all R0: the upper row flush
        with the north edge faces a 200 um channel, the lower row faces the
@@ -210,8 +211,8 @@ therefore R0, while the calibration memories pair R0 with MX.
      - bank logic of the north-east lower row, dispatch, event formatting,
        arbiter, readout, event buffer, event pins
    * - centre column
-     - row window, cluster lanes, cluster queue, APB registers under the
-       north pins
+     - calibration lanes of the south-west pair, row window, cluster lanes,
+       cluster queue, APB registers under the north pins
    * - north edge, centre span
      - the 91 APB, clock, trigger and reset pins, with ``rx_clk`` at the west
        end, ``out_clk`` at the east end and ``core_clk`` in the middle

@@ -166,6 +166,24 @@ macros.
      - 0
      - 1.793
      - "Layout with unturned macros"
+   * - the same layout, figures recorded (031cc46)
+     - sign-off (PASS)
+     - +0.44
+     - 0.00
+     - +0.06 (functional, fast)
+     - 0
+     - 0
+     - 1.794
+     - "Release 1.1"
+   * - release 1.1 from a fresh clone (031cc46)
+     - release sign-off (PASS)
+     - +0.44
+     - 0.00
+     - +0.06 (functional, fast)
+     - 0
+     - 0
+     - 1.794
+     - "Release 1.1", "Kit's full DRC deck on the release 1.1 layout"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from

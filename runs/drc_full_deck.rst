@@ -43,3 +43,10 @@ gave no marker. The block draws nothing that these rules flag, and neither
 class can be mended in the block without changing the kit's macros or
 their orientation. Both stay open and are listed in the README and the
 integration notes. The density rules were not run.
+
+Release 1.1 places every 2P macro in one orientation, R0, after the
+orientation run showed that M2.c1 comes from holding the 2P macro in two
+orientations in one layout (Runs, "Macro orientations under the kit's whole
+DRC deck"). The whole deck on the release 1.1 GDS is recorded in Runs, "Kit's
+full DRC deck on the release 1.1 layout", and replaces the open item of this
+record.
