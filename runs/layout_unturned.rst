@@ -10,7 +10,7 @@ it was routed. Four layouts were built; the last one is the release layout.
 Face-to-face bin pairs
 ----------------------
 
-The plan's first cut placed the bin memories as the calibration memories:
+The first floorplan placed the bin memories as the calibration memories:
 face-to-face pairs, MX below R0, with a 200 um channel across both pairs of a
 corner and 40 um between the pairs. Each macro got east-west Metal5 straps,
 2 um wide, a VDD and a VSS strap every 30 um, joined to its Metal4 strips and
