@@ -81,3 +81,11 @@ Python for the sign-off command and the flow links into the administrator's
 home folder, which that account cannot read (``/opt/eda/bin/python3:
 Permission denied``). That is a property of this machine's installation, not
 of the project, and the trial above runs as the account that owns the tools.
+
+Release 1.1 was tried the same way, from a fresh clone of e15c237 (the
+release commit 031cc46 with its records) with an empty HOME and a bare
+environment. All 8 steps passed in 1,254 s (21 minutes). The function step
+passed coverage and mutants (27 of 30, 16 of 20), the floorplan step reported
+62.2% utilization with every item of the new floorplan check passing, and
+the layout step read the release DEF byte for byte (setup +0.443 ns, hold
++0.059 ns).
