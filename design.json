@@ -26,6 +26,8 @@
     "rtl/reset_distribution.sv",
     "rtl/reset_sequencer.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_bit.sv",
+    "rtl/revision_bits.sv",
     "rtl/row_window.sv",
     "rtl/spectrum_dispatch.sv",
     "rtl/spectrum_readout.sv",

@@ -258,7 +258,9 @@ as 0 and are ignored on writes.
      - ``ID``
      - RO
      - 0x43505201
-     - block identifier and version
+     - bits 31:8 block identifier (0x435052), bits 7:0 metal revision
+       (0x01 in this release; see the Specification, "Spare cells and
+       metal revision")
    * - 0x004
      - ``CONTROL``
      - RW

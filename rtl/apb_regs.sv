@@ -69,7 +69,9 @@ module apb_regs (
   localparam logic [11:0] ADDRESS_CAL_COMMAND    = 12'h048;
   localparam logic [11:0] ADDRESS_CAL_READ_DATA  = 12'h04C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4350_5201;
+  // ID: bits 31:8 are the design's, bits 7:0 the metal revision
+  localparam logic [23:0] ID_DESIGN = 24'h43_5052;
+  localparam logic [7:0] ID_REVISION = 8'h01;
 
   localparam cpr_pkg::settings_t SETTINGS_RESET = '{
     seed_threshold: 16'h0100,
@@ -121,6 +123,9 @@ module apb_regs (
   logic [15:0]        mirrored_readout_count;
   logic               mirrored_clear_done;
 
+  // the metal revision's eight nets, kept through synthesis
+  (* keep *) logic [7:0] revision;
+
   logic               access_end;
   logic               decode;
   logic [31:0]        read_value;
@@ -150,6 +155,13 @@ module apb_regs (
     .sync_out (core_stopped)
   );
 
+  // metal revision: one tie-high and tie-low pair per bit
+  revision_bits #(
+    .REVISION (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // handshake status
   assign commit_pending = link_open & (commit_request ^ commit_acknowledge_sync);
   assign readout_pending = link_open & (readout_request ^ readout_acknowledge_sync);
@@ -168,7 +180,7 @@ module apb_regs (
     read_only = 1'b0;
     case (apb_paddr)
       ADDRESS_ID: begin
-        read_value = ID_VALUE;
+        read_value = {ID_DESIGN, revision};
         read_only = 1'b1;
       end
       ADDRESS_CONTROL: begin
