@@ -36,7 +36,8 @@ export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) \
 export DIE_AREA = 0 0 \
   $(shell echo "2 * $(MARGIN_X) + $(CORE_WIDTH)" | bc) $(shell echo "2 * $(MARGIN_Y) + $(CORE_HEIGHT)" | bc)
 export MACRO_PLACE_HALO = 40 40
-export POST_FLOORPLAN_TCL = $(CPR_ROOT)/flow/scan_swap.tcl
+export POST_SYNTH_TCL = $(CPR_ROOT)/flow/revision_cells.tcl
+export POST_FLOORPLAN_TCL = $(CPR_ROOT)/flow/floorplan_done.tcl
 export MACRO_PLACEMENT_TCL = $(CPR_ROOT)/flow/floorplan.tcl
 export PDN_TCL = $(CPR_ROOT)/flow/pdn.tcl
 export MAKE_TRACKS = $(CPR_ROOT)/flow/tracks.tcl
@@ -49,6 +50,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.68
 export PRE_GLOBAL_PLACE_TCL = $(CPR_ROOT)/flow/place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(CPR_ROOT)/flow/place_hooks.tcl
+export POST_DETAIL_PLACE_TCL = $(CPR_ROOT)/flow/detail_place_done.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

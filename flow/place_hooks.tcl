@@ -5,3 +5,7 @@ source $flow_dir/read_registers.tcl
 source $flow_dir/scan_chains.tcl
 source $flow_dir/scan_enable.tcl
 source $flow_dir/port_buffers.tcl
+
+# spare islands and revision cells, after the chains so that no spare joins one
+source $flow_dir/spares.tcl
+source $flow_dir/revision_places.tcl

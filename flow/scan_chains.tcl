@@ -8,42 +8,14 @@ set domains {core_clk core rx_clk rx out_clk out apb_clk apb}
 # synchronizer, whose output may feed only the second stage
 set chain_end_forbidden {*first_stage* *u_port_sync.*}
 
-# clock domain of a clock pin: back through buffers, clock gates and the functional side of the
-# clock muxes to a clock port
-proc clock_source {net} {
-  upvar #0 clock_source_of known
-  if {[info exists known($net)]} {
-    return $known($net)
-  }
-  set source ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set source [$bterm getName]
-    }
-  }
-  if {$source eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      switch -glob $master {
-        sg13g2_mux2* { set pin A0 }
-        sg13g2_*gcp* { set pin CLK }
-        default { set pin A }
-      }
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set source [clock_source [$input getNet]]
-      }
-    }
-  }
-  set known($net) $source
-  return $source
-}
+source [file join [file dirname [info script]] clock_source.tcl]
 
+# Spare flip-flops stay out of the chains: their data and scan inputs are tied low so that a
+# metal-only revision can take them without touching a chain.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set port [clock_source [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $port]} {
     error "scan chains: [$inst getName] is clocked from '$port', no domain root"
