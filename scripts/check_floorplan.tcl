@@ -1,5 +1,6 @@
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
 set def_path [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/results/ihp-sg13g2/cpr/base/3_place.def"}]
+set final_def_path [expr {[info exists ::env(CHECK_FINAL_DEF)] ? $::env(CHECK_FINAL_DEF) : ""}]
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set cal_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set bin_macro RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -16,6 +17,13 @@ set bin_edge_channel 100.0
 set bin_column_gap 80.0
 set span_ports {north 91 south 34}
 set density_limit 0.90
+set island_range {100 140}
+set spare_reach 170.0
+# one tie-low an island holds all 48 spare inputs; a constant net has no fanout limit in timing
+set tied_inputs 48
+set pair_spread 10.0
+set revision_reach 25.0
+set revision_value 0x01
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set sides {
@@ -25,7 +33,25 @@ set sides {
   south {scan_mode scan_en scan_in* scan_out*}
 }
 
+# spare island: kind, master, cells an island, cells needed within reach of every register
+set spare_mix {
+  flop {sg13g2_sdfrbp_1 2 2}
+  nand4 {sg13g2_nand4_1 4 4}
+  nor4 {sg13g2_nor4_1 1 1}
+  nand2 {sg13g2_nand2_1 2 2}
+  nor2 {sg13g2_nor2_1 2 2}
+  inv {sg13g2_inv_2 2 2}
+  buf {sg13g2_buf_2 1 1}
+  mux2 {sg13g2_mux2_1 1 1}
+  xor2 {sg13g2_xor2_1 1 1}
+  aoi21 {sg13g2_a21oi_1 1 1}
+  oai21 {sg13g2_o21ai_1 1 1}
+  tielo {sg13g2_tielo 1 0}
+  diode {sg13g2_antennanp 1 1}
+}
+
 set failures 0
+set skipped {}
 proc report {item passed detail} {
   global failures
   puts [format "%s %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
@@ -42,7 +68,10 @@ read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/$cal_macro.lef
 read_lef $sram_dir/lef/$bin_macro.lef
-read_def $def_path
+if {[catch {read_def $def_path} message]} {
+  report input 0 "$def_path unread: $message"
+  exit 1
+}
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -69,11 +98,20 @@ report outline $passed [format "core %.2f x %.2f um, ring margins %s um" $width 
 # cells and macros
 set macros {}
 set cells {}
+set spares {}
+set revision_cells {}
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    set spare_area [expr {$spare_area + $area}]
+  } elseif {[string match u_apb_regs.u_revision.* [$inst getName]]} {
+    lappend revision_cells $inst
+  }
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
@@ -85,8 +123,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {$width * $height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report utilization [expr {$utilization >= [lindex $utilization_range 0] && $utilization <= [lindex $utilization_range 1]}] \
-  [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2; aim %s%%)" $utilization \
-    [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] [join $utilization_range " to "]]
+  [format "%.2f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2; aim %s%%); spares %.0f um2 of the cells, %.2f%% of the core" \
+    $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] \
+    [join $utilization_range " to "] $spare_area [expr {100.0 * $spare_area / $core_area}]]
 
 # macros on the grid
 set grid [expr {round([$tech getManufacturingGrid])}]
@@ -626,13 +665,14 @@ set plain 0
 set scan 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdf* $name]} {
     incr scan
   } elseif {[string match sg13g2_df* $name]} {
     incr plain
   }
 }
-report scan_flops [expr {$scan > 0 && $plain == 0}] "$scan scan flip-flops, $plain plain ones"
+report scan_flops [expr {$scan > 0 && $plain == 0}] "$scan scan flip-flops, $plain plain ones, spares left out"
 
 # scan chains, traced back from each scan_out to its scan_in through buffers and inverters
 set chain_count 16
@@ -802,5 +842,391 @@ dict for {name box} $regions {
 report densities [expr {$grouped && ![llength $dense]}] \
   "limit $density_limit[expr {$grouped ? "" : ", no middle regions without the four groups"}]: [join $figures {, }]"
 
-puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+# spare islands
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set islands [dict create]
+set kind_of_spare [dict create]
+set spare_faults {}
+foreach inst $spares {
+  set name [$inst getName]
+  if {![regexp {^spare_([0-9]{3})_([a-z]+[0-9]*)_(0|[1-9][0-9]*)$} $name -> number kind index]
+      || ![dict exists $spare_mix $kind] || $index >= [lindex [dict get $spare_mix $kind] 1]} {
+    lappend spare_faults "$name unknown"
+    continue
+  }
+  dict set islands $number ${kind}_$index $inst
+  dict set kind_of_spare $inst $kind
+}
+dict for {number members} $islands {
+  dict for {kind figures} $spare_mix {
+    lassign $figures master count
+    for {set index 0} {$index < $count} {incr index} {
+      if {![dict exists $members ${kind}_$index]} {
+        lappend spare_faults "spare_${number}_${kind}_$index missing"
+      } elseif {[[[dict get $members ${kind}_$index] getMaster] getName] ne $master} {
+        set inst [dict get $members ${kind}_$index]
+        lappend spare_faults "[$inst getName] is [[$inst getMaster] getName], not $master"
+      }
+    }
+  }
+}
+set numbers [lsort [dict keys $islands]]
+lassign $island_range fewest most
+report spare_islands [expr {[dict size $islands] >= $fewest && [dict size $islands] <= $most && ![llength $spare_faults]}] \
+  "[dict size $islands] islands (aim $fewest to $most[expr {[llength $numbers] ? ", numbered [lindex $numbers 0] to [lindex $numbers end]" : ""}]),\
+ [llength $spares] cells; faults: [llength $spare_faults] [lrange $spare_faults 0 4]"
+
+# spare ties, clocks and resets
+proc tied {net} {
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+proc loads_of {net} {
+  return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+proc tree_root {net} {
+  global root_of
+  if {[info exists root_of($net)]} {
+    return $root_of($net)
+  }
+  set root $net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $root]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set root [$input getNet]
+  }
+  set root_of($net) $root
+  return $root
+}
+
+set registers {}
+foreach inst $cells {
+  if {![string match spare_* [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    lappend registers $inst
+  }
+}
+set reset_roots [dict create]
+foreach inst $registers {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [tied [$iterm getNet]]} continue
+  dict set reset_roots [tree_root [$iterm getNet]] 1
+}
+
+set tie_faults {}
+set tie_nets 0
+set widest 0
+set on_trees 0
+dict for {number members} $islands {
+  set own_ties [dict create]
+  dict for {role inst} $members {
+    if {![string match tielo_* $role]} continue
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net eq "NULL"} continue
+    dict set own_ties $net 1
+    incr tie_nets
+    set widest [expr {max($widest, [loads_of $net])}]
+    if {[loads_of $net] != $tied_inputs} {
+      lappend tie_faults "[$net getName] fanout [loads_of $net], $tied_inputs expected"
+    }
+    foreach load [$net getITerms] {
+      if {[lsearch -exact [dict values $members] [$load getInst]] < 0} {
+        lappend tie_faults "[$net getName] drives [[$load getInst] getName] outside island $number"
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend tie_faults "[$net getName] drives a port"
+    }
+  }
+  dict for {role inst} $members {
+    if {[string match tielo_* $role]} continue
+    set flop [string match flop_* $role]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getMTerm]
+      set pin_name "[$inst getName] [$pin getName]"
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] || [string match diode_* $role]} {
+        if {$net ne "NULL" && [loads_of $net] > 0} {
+          lappend tie_faults "$pin_name drives [$net getName]"
+        }
+      } elseif {$flop && [$pin getName] eq "CLK"} {
+        set port [expr {$net eq "NULL" ? "" : [clock_port $net]}]
+        if {![dict exists $domains $port]} {
+          lappend tie_faults "$pin_name on [expr {$net eq "NULL" ? "no net" : [$net getName]}], from no clock port"
+        } else {
+          incr on_trees
+        }
+      } elseif {$flop && [$pin getName] eq "RESET_B"} {
+        if {$net eq "NULL" || [tied $net] || ![dict exists $reset_roots [tree_root $net]]} {
+          lappend tie_faults "$pin_name on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a reset tree"
+        } else {
+          incr on_trees
+        }
+      } elseif {$net eq "NULL" || ![dict exists $own_ties $net]} {
+        lappend tie_faults "$pin_name on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie of island $number"
+      }
+    }
+  }
+}
+report spare_ties [expr {[dict size $islands] && ![llength $tie_faults]}] \
+  "$tie_nets tie nets, fanout at most $widest ($tied_inputs expected), $on_trees flop clock and reset pins on the\
+ clock and reset trees, outputs open; faults: [llength $tie_faults] [lrange $tie_faults 0 4]"
+
+# spare cells within reach of every register, counted cell by cell from bins of the reach's size
+set reach [expr {round($spare_reach * $dbu)}]
+set needed 0
+set needs [dict create]
+dict for {kind figures} $spare_mix {
+  if {[lindex $figures 2] > 0} {
+    dict set needs $kind [lindex $figures 2]
+    incr needed [lindex $figures 2]
+  }
+}
+array set spare_bin {}
+dict for {inst kind} $kind_of_spare {
+  if {![dict exists $needs $kind]} continue
+  lassign [centre $inst] x y
+  lappend spare_bin([expr {$x / $reach}],[expr {$y / $reach}]) $x $y $kind
+}
+set short 0
+set worst_missing 0
+set worst ""
+foreach inst $registers {
+  lassign [centre $inst] x y
+  set column [expr {$x / $reach}]
+  set row [expr {$y / $reach}]
+  set found [dict create]
+  set missing $needed
+  foreach bin [list $column,$row [expr {$column - 1}],$row [expr {$column + 1}],$row \
+      $column,[expr {$row - 1}] $column,[expr {$row + 1}] [expr {$column - 1}],[expr {$row - 1}] \
+      [expr {$column + 1}],[expr {$row - 1}] [expr {$column - 1}],[expr {$row + 1}] [expr {$column + 1}],[expr {$row + 1}]] {
+    if {![info exists spare_bin($bin)]} continue
+    foreach {spare_x spare_y kind} $spare_bin($bin) {
+      if {abs($spare_x - $x) + abs($spare_y - $y) > $reach} continue
+      dict incr found $kind
+      if {[dict get $found $kind] <= [dict get $needs $kind]} {
+        incr missing -1
+      }
+    }
+    if {$missing == 0} break
+  }
+  if {$missing > 0} {
+    incr short
+    if {$missing > $worst_missing} {
+      set worst_missing $missing
+      set lacks {}
+      dict for {kind count} $needs {
+        set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+        if {$have < $count} {
+          lappend lacks "$kind $have of $count"
+        }
+      }
+      set worst [format "%s at (%.1f, %.1f) has %s" [$inst getName] [um $x] [um $y] [join $lacks {, }]]
+    }
+  }
+}
+report spare_reach [expr {[llength $registers] && [dict size $islands] && $short == 0}] \
+  "[llength $registers] registers, each with [join [lmap {kind count} $needs { list $count $kind }] {, }] spares\
+ within $spare_reach um; short: $short[expr {$short ? ", worst $worst" : ""}]"
+
+# spares in the rows, clear of the macros and their halos, and fixed
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set keep [expr {round($halo * $dbu)}]
+set in_halo {}
+set off_rows {}
+set loose_spares {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set zone [$macro getBBox]
+    if {[$box xMax] > [$zone xMin] - $keep && [$box xMin] < [$zone xMax] + $keep
+        && [$box yMax] > [$zone yMin] - $keep && [$box yMin] < [$zone yMax] + $keep} {
+      lappend in_halo "[$inst getName] [$macro getName]"
+      break
+    }
+  }
+  set inside 0
+  if {[dict exists $row_spans [$box yMin]]} {
+    foreach span [dict get $row_spans [$box yMin]] {
+      lassign $span x0 x1 y1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+        set inside 1
+        break
+      }
+    }
+  }
+  if {!$inside} {
+    lappend off_rows [format "%s (%.2f, %.2f)" [$inst getName] [um [$box xMin]] [um [$box yMin]]]
+  }
+  if {![$inst isFixed]} {
+    lappend loose_spares [$inst getName]
+  }
+}
+report spare_halos [expr {[llength $spares] && ![llength $in_halo] && ![llength $off_rows] && ![llength $loose_spares]}] \
+  "[llength $spares] spares; in a macro or its $halo um halo: [llength $in_halo] [lrange $in_halo 0 2];\
+ off the rows: [llength $off_rows] [lrange $off_rows 0 2]; not fixed: [llength $loose_spares] [lrange $loose_spares 0 2]"
+
+# spares of the final layout where placement left them
+# The final DEF is read as text, and only up to the end of its components: the spares' places
+# are all that is needed, and the routed DEF is several times the size of the placed one.
+set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+if {$final_def_path eq ""} {
+  puts [format "%s %-20s %s" SKIP spare_places \
+    "no final DEF given (CHECK_FINAL_DEF), so spares are not compared; not counted as a pass or a failure"]
+  lappend skipped spare_places
+} elseif {![file readable $final_def_path]} {
+  report spare_places 0 "no readable final DEF at $final_def_path"
+} else {
+  set final [open $final_def_path]
+  set final_units ""
+  set section ""
+  set statement ""
+  set declared -1
+  set parsed 0
+  set final_spares [dict create]
+  set unparsed {}
+  while {[gets $final line] >= 0} {
+    if {$section eq ""} {
+      regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)\s*;} $line -> final_units
+      if {[regexp {^\s*COMPONENTS\s+([0-9]+)\s*;} $line -> declared]} {
+        set section components
+      }
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      set section done
+      break
+    }
+    append statement " " $line
+    if {![string match "*;" [string trimright $statement]]} continue
+    incr parsed
+    if {[regexp {^\s*-\s+(spare_\S*)\s+(\S+)(.*);\s*$} $statement -> name master rest]} {
+      if {[regexp {\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s*([NSEW]|F[NSEW])\M} $rest -> x y orient]} {
+        dict set final_spares $name [list $master $x $y [dict get $def_orients $orient]]
+      } else {
+        lappend unparsed $name
+      }
+    } elseif {![regexp {^\s*-\s+\S+\s+\S+} $statement]} {
+      lappend unparsed [string range [string trim $statement] 0 40]
+    }
+    set statement ""
+  }
+  close $final
+
+  set moved {}
+  if {$section ne "done" || $final_units eq "" || $parsed != $declared} {
+    lappend moved "components unread: [expr {$section eq "done" ? "$parsed of $declared" : "no complete section"}], units '$final_units'"
+  } else {
+    foreach inst $spares {
+      set name [$inst getName]
+      set box [$inst getBBox]
+      set here [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+      if {![dict exists $final_spares $name]} {
+        lappend moved "$name missing"
+        continue
+      }
+      lassign [dict get $final_spares $name] master x y orient
+      set there [list $master [expr {round($x * double($dbu) / $final_units)}] [expr {round($y * double($dbu) / $final_units)}] $orient]
+      if {$there ne $here} {
+        lappend moved [format "%s %s (%.2f, %.2f) %s, placed %s (%.2f, %.2f) %s" $name $master [um [lindex $there 1]] \
+          [um [lindex $there 2]] $orient [lindex $here 0] [um [lindex $here 1]] [um [lindex $here 2]] [lindex $here 3]]
+      }
+    }
+    foreach name [dict keys $final_spares] {
+      if {[$block findInst $name] eq "NULL"} {
+        lappend moved "$name not placed"
+      }
+    }
+  }
+  foreach name $unparsed {
+    lappend moved "unplaced or unparsed '$name'"
+  }
+  report spare_places [expr {[llength $spares] && ![llength $moved]}] \
+    "[dict size $final_spares] spares in [file tail $final_def_path], [llength $spares] placed;\
+ changed, missing or extra: [llength $moved] [lrange $moved 0 2]"
+}
+
+# metal revision pairs
+set pairs [dict create]
+set revision_faults {}
+foreach inst $revision_cells {
+  if {![regexp {g_bit\\?\[([0-7])\\?\]\.u_bit\.u_tie_(high|low)$} [$inst getName] -> bit level]} {
+    lappend revision_faults "[$inst getName] unknown"
+    continue
+  }
+  dict set pairs $bit $level $inst
+}
+set value 0
+set spread 0
+set load_distance 0
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {![dict exists $pairs $bit high] || ![dict exists $pairs $bit low]} {
+    lappend revision_faults "bit $bit pair incomplete"
+    continue
+  }
+  set driving {}
+  foreach level {high low} master {sg13g2_tiehi sg13g2_tielo} pin {L_HI L_LO} {
+    set inst [dict get $pairs $bit $level]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend revision_faults "[$inst getName] is [[$inst getMaster] getName]"
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    set loads [expr {$net eq "NULL" ? 0 : [loads_of $net]}]
+    if {$loads == 1} {
+      lappend driving $level $inst $net
+    } elseif {$loads > 1} {
+      lappend revision_faults "bit $bit $level drives $loads loads"
+    }
+  }
+  lassign [centre [dict get $pairs $bit high]] x0 y0
+  lassign [centre [dict get $pairs $bit low]] x1 y1
+  set distance [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set spread [expr {max($spread, $distance)}]
+  if {$distance > $pair_spread} {
+    lappend revision_faults [format "bit %d pair %.2f um apart" $bit $distance]
+  }
+  if {[llength $driving] != 3} {
+    lappend revision_faults "bit $bit has [expr {[llength $driving] / 3}] driving cells"
+    continue
+  }
+  lassign $driving level inst net
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set load $iterm
+    }
+  }
+  if {$load eq "" || [regexp {^sg13g2_(s?df|tie)} [[[$load getInst] getMaster] getName]]} {
+    lappend revision_faults "bit $bit [$net getName] loads no gate"
+    continue
+  }
+  lassign [centre $inst] x0 y0
+  lassign [centre [$load getInst]] x1 y1
+  set distance [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set load_distance [expr {max($load_distance, $distance)}]
+  if {$distance > $revision_reach} {
+    lappend revision_faults [format "bit %d %.2f um from %s" $bit $distance [[$load getInst] getName]]
+  }
+  if {$level eq "high"} {
+    set value [expr {$value | (1 << $bit)}]
+  }
+}
+set read [format 0x%02X $value]
+report revision_pairs [expr {[llength $revision_cells] == 16 && ![llength $revision_faults] && $value == $revision_value}] \
+  [format "%d cells, value read %s (expected %s), pairs at most %.2f um apart (limit %.1f), loads at most %.2f um\
+ away (limit %.1f); faults: %d %s" [llength $revision_cells] $read $revision_value $spread $pair_spread \
+    $load_distance $revision_reach [llength $revision_faults] [lrange $revision_faults 0 4]]
+
+set skip_note [expr {[llength $skipped] ? ", [llength $skipped] skipped ($skipped)" : ""}]
+puts [expr {$failures ? "floorplan check: $failures failed$skip_note" : "floorplan check: all passed$skip_note"}]
 exit [expr {$failures ? 1 : 0}]
