@@ -10,7 +10,7 @@ include tb/bench.mk
 include tools/equiv.mk
 
 .PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
-  check-topmetal2 scan-shift four-state own-checks views check-views signoff ci
+  check-topmetal2 scan-shift four-state own-checks views check-views revision-rehearsal signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -34,6 +34,7 @@ help:
 	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
 	@echo "scan-shift      shift through every scan chain of the final netlist"
 	@echo "four-state      no unknown control output after reset, RTL and final netlist"
+	@echo "revision-rehearsal metal revision of a scratch copy of the routed layout, simulated"
 	@echo "views           hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
 	@echo "check-views     hand-off views read back and compared with flat timing"
 	@echo "signoff         every sign-off check and the project's own checks"
@@ -73,8 +74,26 @@ images: place
 	  openroad -gui -exit scripts/layout_image.tcl > build/images/cpr_placed.log 2>&1
 	python3 scripts/shrink_png.py build/images/cpr_placed.png doc/images/cpr_placed.png
 
+# a final DEF older than the placed one belongs to an earlier layout and is left out
 check-floorplan: place
+	final=$(FLOW_RESULTS)/6_final.def; \
+	if [ -z "$$CHECK_FINAL_DEF" ] && [ $$final -nt $(FLOW_RESULTS)/3_place.def ]; then export CHECK_FINAL_DEF=$$final; fi; \
 	$(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+
+# Metal revision rehearsal on a scratch copy of the routed database: the ID revision bits are
+# set to REVISION by moving their wires, only those nets are routed again, and the netlist of
+# the copy is simulated. The copy is never released.
+REVISION ?= 02
+REVISION_WORK := $(CURDIR)/build/revision
+REVISION_RESULTS := $(REVISION_WORK)/results/ihp-sg13g2/cpr/base
+
+revision-rehearsal: gds
+	rm -rf $(REVISION_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(REVISION_WORK) \
+	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/revision.tcl \
+	  RUN_LOG_NAME_STEM=revision REVISION_INPUT=$(FLOW_RESULTS)/6_final.odb REVISION=$(REVISION)
+	grep -q "^REVISION PASS" $(REVISION_WORK)/reports/ihp-sg13g2/cpr/base/revision.rpt
+	bash scripts/revision_sim/run.sh $(REVISION_RESULTS)/revision.v $(REVISION)
 
 # hand-off views of the routed block. The database is the flow's final one, or that of the folder
 # in VIEWS_DB_DIR (6_final.odb, .def, .v, .gds), in which case the layout flow is not run.
@@ -168,7 +187,7 @@ four-state: gds
 	bash scripts/four_state/run.sh rtl
 	bash scripts/four_state/run.sh $(FLOW_RESULTS)/6_final.v
 
-own-checks: check-clocks reset-report check-topmetal2 scan-shift four-state equiv
+own-checks: check-floorplan check-clocks reset-report check-topmetal2 scan-shift four-state equiv
 
 # the whole sign-off: the command, then the project's own checks; both must pass
 # SIGNOFF_FLAGS takes --release for a release run, or --record in a run of its own, since the
