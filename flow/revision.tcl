@@ -1,0 +1,185 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Metal revision of a routed database: each ID revision bit whose value changes has its wire
+# moved to the other cell of its pair, and only the moved nets are routed again. The base
+# layers stay as they are.
+set input $::env(REVISION_INPUT)
+set output_dir $::env(RESULTS_DIR)
+set report_file $::env(REPORTS_DIR)/revision.rpt
+set revision [scan $::env(REVISION) %x]
+file mkdir $output_dir $::env(REPORTS_DIR)
+file delete -force $report_file
+
+read_db $input
+set block [ord::get_db_block]
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+proc connections {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set state "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+      }
+    }
+  }
+  return $state
+}
+
+proc cell_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc wire_state {} {
+  set state {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set state [$net getName] [list [$wire getLength] [$wire count]]
+    }
+  }
+  return $state
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "revision: [$inst getName] has no output"
+}
+
+# the pair of each bit, and the cell its read multiplexer gate is on
+proc bit_pair {bit} {
+  set prefix "u_apb_regs.u_revision.g_bit\\\[$bit\\\].u_bit"
+  set high [$::block findInst $prefix.u_tie_high]
+  set low [$::block findInst $prefix.u_tie_low]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    error "revision: no cell pair for bit $bit"
+  }
+  set used {}
+  foreach cell [list $high $low] {
+    set net [[output_of $cell] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      lappend used $cell
+    }
+  }
+  if {[llength $used] != 1} {
+    error "revision: bit $bit drives its gate from [llength $used] cells, one expected"
+  }
+  return [list $high $low [lindex $used 0]]
+}
+
+proc read_revision {} {
+  set value 0
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lassign [bit_pair $bit] high low used
+    if {$used eq $high} {
+      set value [expr {$value | (1 << $bit)}]
+    }
+  }
+  return $value
+}
+
+set cells_before [cell_state]
+set connections_before [connections]
+set wires_before [wire_state]
+set revision_before [read_revision]
+
+# each changed bit's net moves to the other cell, and that cell's unread net to the first
+global_route -start_incremental
+set moved {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lassign [bit_pair $bit] high low used
+  set wanted [expr {($revision >> $bit) & 1 ? $high : $low}]
+  if {$wanted eq $used} continue
+  set bit_net [[output_of $used] getNet]
+  set idle_net [[output_of $wanted] getNet]
+  if {$idle_net eq "NULL"} {
+    set idle_net [odb::dbNet_create $block "[$wanted getName]_idle"]
+  }
+  foreach object [list $used $wanted $bit_net $idle_net] {
+    $object setDoNotTouch 0
+  }
+  [output_of $used] disconnect
+  [output_of $wanted] disconnect
+  [output_of $wanted] connect $bit_net
+  [output_of $used] connect $idle_net
+  foreach net [list $bit_net $idle_net] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend moved [$net getName]
+  }
+  foreach object [list $used $wanted $bit_net] {
+    $object setDoNotTouch 1
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/revision_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set router_violations [drt::detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/revision_antennas.log]
+set routed [design_is_routed]
+
+# what changed
+set changed {}
+set connections_after [connections]
+dict for {pin net} $connections_after {
+  if {![dict exists $connections_before $pin] || [dict get $connections_before $pin] ne $net} {
+    lappend changed "$pin [expr {[dict exists $connections_before $pin] ? [dict get $connections_before $pin] : "open"}] to $net"
+  }
+}
+dict for {pin net} $connections_before {
+  if {![dict exists $connections_after $pin]} {
+    lappend changed "$pin $net to open"
+  }
+}
+set rewired {}
+dict for {name wire} [wire_state] {
+  if {$name ni $moved && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire)} {
+    lappend rewired $name
+  }
+}
+set revision_after [read_revision]
+set cells_changed 0
+set cells_after [cell_state]
+if {[dict size $cells_after] != [dict size $cells_before]} {
+  set cells_changed [expr {abs([dict size $cells_after] - [dict size $cells_before])}]
+}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    incr cells_changed
+  }
+}
+
+write_db $output_dir/revision.odb
+write_def $output_dir/revision.def
+write_verilog $output_dir/revision.v -remove_cells [find_physical_only_masters]
+
+set passed [expr {$revision_after == $revision && $cells_changed == 0 && $router_violations == 0
+  && $antenna_violations == 0 && $routed}]
+set lines [list \
+  [format "revision of %s: 0x%02X to 0x%02X, asked 0x%02X" $input $revision_before $revision_after $revision] \
+  "cells added, removed, moved or resized: $cells_changed" \
+  "connections changed: [llength $changed]" {*}[lmap line [lsort $changed] {string cat "  " $line}] \
+  "nets rerouted: [llength $moved]" {*}[lmap name $moved {string cat "  " $name}] \
+  "other nets with wires moved by the router: [llength $rewired]" {*}[lmap name [lsort $rewired] {string cat "  " $name}] \
+  "router violations $router_violations, antenna violations $antenna_violations, routed [expr {$routed ? "all" : "not all"}]" \
+  "output $output_dir/revision.odb, .def, .v" \
+  [expr {$passed ? "REVISION PASS" : "REVISION FAIL"}]]
+set report [open $report_file w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {!$passed} {
+  error "revision: failed, see $report_file"
+}
