@@ -11,7 +11,11 @@ link and clock-stop scheme that answers them changed the architecture, so it
 was reviewed again in the same way, which gave rows S1 to S9. The floorplan of
 release 1.1, with every macro in the kit's orientation, was reviewed in the
 same way, which gave rows F1 and F2. Rows F3 to F7 record the other changes
-of that release and the faults that its layout runs showed.
+of that release and the faults that its layout runs showed. The spare cells
+and metal revision of release 1.2 were reviewed against the planned
+metal-only revision (a saturating ``DROPPED_BEATS`` and ``ID`` revision
+0x02), which gave the spare-cell rows S1 to S8 in their own section; they
+are not the S rows of the reset review.
 
 First round
 -----------
@@ -318,3 +322,77 @@ Release 1.1 floorplan
        30 um, joined to the strips and to TopMetal1.
      - sign-off grid and ir
 
+Release 1.2 spare cells
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - Saturation changes the next state of all 16 counter flip-flops, so the
+       resynthesized cones are a whole incrementer with its enable (about 50
+       cells) against one XOR2 and one MUX2 an island, and gating the drop
+       enable at its driver would also stop the pixel buffer at 0xFFFF.
+     - serious
+     - The revision's patch is written by hand: an all-ones detect gates
+       only the counter's own loads of the drop enable, and the equivalence
+       check proves it against the new RTL's synthesized netlist.
+     - the revision's own equivalence check (not part of this release); the
+       spares it needs are counted by the floorplan check, item
+       ``spare_reach``
+   * - S2
+     - A 16-bit all-ones detect needs four NAND4, a NOR4 and a gate, and a
+       register at a halo or the core edge reaches only one island.
+     - serious
+     - Four NAND4 and a NOR4 in every island, and islands added where the
+       grid leaves a register out of reach.
+     - floorplan check, item ``spare_reach`` (gates of each kind within
+       170 um of every register)
+   * - S3
+     - The tie cells' Liberty functions are constants, so keeping the cells
+       does not keep the read multiplexer gates behind them, and moving a
+       wire would leave ``apb_prdata`` unchanged.
+     - serious
+     - The eight bit nets are kept through synthesis and held in the layout.
+     - Runs, "Revision rehearsal" (a netlist simulation of the revised copy
+       reads 0x43505202); floorplan check, item ``revision_pairs``
+   * - S4
+     - Leaves are clustered by eight, the fanout limit, so a spare flip-flop
+       wired to a full leaf in metal gives a fanout of nine, and a metal
+       change cannot add a buffer. Reset leaves likewise.
+     - serious
+     - Spare flip-flops are clocked and reset in the base by the trees of
+       their domain; a revision rewires only data and output.
+     - floorplan check, item ``spare_ties``; sign-off electrical (fanout on
+       clock and reset nets); the clock check with the spare flip-flops in
+   * - S5
+     - The tree builder stops at a dont_touch flip-flop.
+     - serious
+     - dont_touch on the spare gates only; the flip-flops are left free and
+       every spare is locked once legal.
+     - floorplan check, item ``spare_places`` (master and place after
+       routing)
+   * - S6
+     - By the Liberty an island of the first mix was 270 um2, not 250.
+     - minor
+     - The island is 308.46 um2 by the slow Liberty; the specification
+       derives count, area and utilization from it.
+     - floorplan check, items ``utilization`` and ``spare_islands``
+   * - S7
+     - The reset report fails a reset pin with no recovery check unless it
+       is tied inactive.
+     - minor
+     - Moot: spare flip-flops are reset by their domain's tree and timed.
+     - reset report (recovery and removal on every reset pin, spares
+       included)
+   * - S8
+     - A metal-only revision cannot add a diode.
+     - minor
+     - One antenna diode in each island.
+     - floorplan check, item ``spare_islands``

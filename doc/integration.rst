@@ -303,6 +303,33 @@ and their enables are held off while ``scan_mode`` is 1.
      - out
      - 95
 
+Spare cells and metal revision
+------------------------------
+
+The base layers carry 125 spare islands for metal-only revisions, 2,500
+cells and 38,556 um2 in all (0.69% of the core). Each island holds two scan
+flip-flops with asynchronous reset, four NAND4, a NOR4, two NAND2, two NOR2,
+two inverters, a buffer, a MUX2, an XOR2, an AOI21, an OAI21, a tie-low cell
+and an antenna diode, in three neighbouring rows. The instances are named
+``spare_NNN_ROLE`` and the island's tie-low net ``spare_NNN_low``. The
+islands stand on a grid over every row that logic can use, the channels
+between the macros included, so that every register has a spare of each kind
+within 170 um. Their places are in the released DEF.
+
+The spare flip-flops are clocked by the ``core_clk`` tree, or by the
+``apb_clk`` tree in the three islands beside the APB registers, and are reset
+by their domain's reset tree. They are timed, included in the clock and
+reset figures above, and are on no scan chain. Gate and flip-flop inputs are
+tied low and outputs are open, so the spares draw only leakage and the clock
+power of their flip-flops.
+
+``ID`` bits 7:0 are the metal revision, 0x01 in this release. Each bit is
+wired to one cell of its own tie-high and tie-low pair (instances
+``u_apb_regs.u_revision.g_bit[N].u_bit.u_tie_high`` and ``u_tie_low``),
+which stand side by side next to the APB read multiplexer. A revision of
+the block that changes the ID moves those wires in metal; the chip sees it
+only in the register's value.
+
 Not checked
 -----------
 

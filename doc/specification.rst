@@ -304,3 +304,114 @@ stitched by location, each within one clock domain, with a lockup latch where
 a chain must change domain. No chain ends on the first stage of a
 synchronizer. Macros are not on the chains. ``scan_out`` is tied low in the
 RTL and driven by the chains once they are stitched.
+
+Spare cells and metal revision
+------------------------------
+
+The base layers carry spare cells, so that a later functional change can be
+made in metal alone, and the ID register's low byte is set by metal. The
+spares are sized for a change such as a 16-bit all-ones detect with its
+gate, or one or two new flip-flops, near any register of the block.
+
+Spares stand in islands of 20 kit cells. The areas are those of the slow
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - area (um2)
+     - for
+   * - 2 flip-flops
+     - sg13g2_sdfrbp_1
+     - 137.89
+     - new state; the scan flip-flop with asynchronous reset that the
+       design uses most
+   * - 4 NAND4, 1 NOR4
+     - sg13g2_nand4_1, sg13g2_nor4_1
+     - 54.43
+     - a 16-bit all-ones or match detect within one island
+   * - 2 NAND2, 2 NOR2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 29.03
+     - enables
+   * - 2 inverters, 1 buffer
+     - sg13g2_inv_2, sg13g2_buf_2
+     - 23.59
+     - polarity and load splitting
+   * - 1 MUX2, 1 XOR2, 1 AOI21, 1 OAI21
+     - sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 50.80
+     - a select, a compare, an increment bit
+   * - 1 tie-low
+     - sg13g2_tielo
+     - 7.26
+     - holds every spare input low
+   * - 1 antenna diode
+     - sg13g2_antennanp
+     - 5.44
+     - a diode that a metal-only change can reach
+   * - island
+     -
+     - 308.46
+     -
+
+Cells are named ``spare_NNN_ROLE``, with the island's index in three digits
+and a role such as ``nand4_2`` or ``flop_0``, and are found by that prefix.
+Every gate input, and the flip-flops' ``D``, ``SCD`` and ``SCE``, are on the
+island's tie-low net (``spare_NNN_low``). Outputs are unconnected, and the
+diode's pin is open. The tie-low net carries 48 inputs, above the Liberty
+fanout limit of 8. That limit is a timing rule, and a constant net has no
+timing, so the static timer does not apply it there. The net is marked
+dont_touch, so that no repair buffers it.
+
+Each spare flip-flop is clocked and reset in the base by the trees of the
+domain whose registers surround it: ``core_clk`` over nearly all the core,
+and ``apb_clk`` beside the APB registers, by a vote of the eight nearest
+registers. Its clock pin is on that domain's root net when the island is
+made, so the tree builder gives it the nearest leaf. Its reset pin joins the
+reset net of the nearest register of the domain. A revision then rewires
+only the data and output, the trees stay as built, and the flip-flop's state
+is known after reset. Spare flip-flops are timed like any other register and
+are kept out of the scan chains by name, since their scan inputs are tied.
+The spare gates and the tie-low cells are dont_touch, while the flip-flops
+are left free, because the tree builder stops at a dont_touch flip-flop.
+
+Islands are made after global placement. Their grid is square and turned by
+45 degrees: points are 280 um apart along each line, the lines 140 um apart,
+and each line is shifted by 140 um from the last. Each point then covers a
+diamond of 140 um Manhattan reach, which is the shape of routed distance. Each
+point goes to the nearest place where three rows are free of macros and
+halos over the island's width (about 31 um), and is dropped if that is more
+than 30 um away. The channels between the macros and the rows along the core
+edge are narrower than a diamond, so every register still farther than
+150 um from an island centre then gets an island of its own, at the free
+place nearest it that reaches the most such registers. An island spans three
+rows and at most 20 um from its centre to any of its cells, so every
+register has each kind of spare within 170 um. Detailed placement then
+legalizes the islands in the gaps of the placed logic, and after it they are
+locked, so that every spare keeps its master and place to the end.
+
+The placeable rows cover 2.97 mm2. At 140 um the grid alone would give about
+76 islands over that area. The filling of channels and edges brings the
+count to about 125, and of eight grid origins the stage keeps the one that
+needs the fewest islands. The released layout has 125 islands, 2,500 cells
+and 38,556 um2 (0.69% of the core), and placed utilization rises from 62.2%
+to 62.96%, under the 63% limit (Runs, "Layout with spare islands").
+
+``ID`` bits 7:0 are the metal revision. Each bit comes from its own pair of
+cells, a tie-high and a tie-low side by side, with the bit wired to one of
+them and placed next to the gate of the APB read multiplexer that reads it.
+The eight bit nets are kept through synthesis, so that no constant reaches
+the read multiplexer, and are dont_touch in the layout, so that the tie
+repair does not replace them. This release reads ``ID`` = 0x43505201. A
+revision changes a bit by moving one short wire from one cell of its pair to
+the other.
+
+A metal-only revision is built from the routed database of its base. It
+moves the revision wires, connects the spares that its change needs and
+routes only the changed nets. Its patch is written by hand from the new
+RTL, and the equivalence check proves the patched netlist against the new
+RTL's synthesized netlist. The base layers stay as released: the same cells
+in the same places, the clock tree, pins and outline.
