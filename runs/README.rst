@@ -184,6 +184,24 @@ macros.
      - 0
      - 1.794
      - "Release 1.1", "Kit's full DRC deck on the release 1.1 layout"
+   * - 1.2: spare islands, revision pairs legalized with the rest
+     - GDS
+     - +0.27
+     - 0.00
+     - +0.02 (shift, fast)
+     - not read
+     - 0
+     - not read
+     - "Layout with spare islands"
+   * - 1.2: revision pairs side by side after legalization (195bba4)
+     - GDS
+     - +0.29
+     - 0.00
+     - +0.11 (functional, fast)
+     - 0 (3,644 tracks over the adjusted capacity)
+     - 0
+     - 1.832
+     - "Layout with spare islands"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from

@@ -2,16 +2,16 @@ name,figure,value
 cpr,bench_frame_cycles,512
 cpr,bench_stop_restart_cycles,41640
 cpr,bench_stop_restart_sequences,26
-cpr,cell_area_um2,1.79377e+06
+cpr,cell_area_um2,1.83214e+06
 cpr,core_area_um2,5.56803e+06
 cpr,die_area_um2,5.96531e+06
-cpr,excepted_endpoints,8910
+cpr,excepted_endpoints,9410
 cpr,exceptions,12
-cpr,hold_slack_ns,0.058678
+cpr,hold_slack_ns,0.104108
 cpr,max_delays_ns,22
 cpr,period_ns,8
-cpr,power_mw,62.5023
-cpr,setup_slack_ns,0.442902
-cpr,synth_cells,61710
-cpr,timed_endpoints,74039
-cpr,wire_length_um,6.11186e+06
+cpr,power_mw,64.054
+cpr,setup_slack_ns,0.3877
+cpr,synth_cells,61684
+cpr,timed_endpoints,74539
+cpr,wire_length_um,6.38104e+06
