@@ -29,7 +29,7 @@ FLOW_NETLIST_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) -o $(FLOW_NETLIST) -o $(FLOW_NETLIST_SDC)
 
-.PHONY: synth floorplan place cts route gds layout-image flow-clean
+.PHONY: synth floorplan place cts route gds layout-image spares-image flow-clean
 
 synth: $(FLOW_NETLIST)
 
@@ -118,6 +118,15 @@ layout-image: gds
 	  IMAGE_PNG=$(CURDIR)/build/images/cpr_layout.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl > build/images/cpr_layout.log 2>&1
 	python3 scripts/shrink_png.py build/images/cpr_layout.png doc/images/cpr_layout.png
+
+# the spare islands highlighted on the placed layout, without nets
+spares-image: place
+	mkdir -p build/images
+	IMAGE_HIDE="Nets/Signal,Nets/Power,Nets/Ground,Nets/Clock,Nets/Reset" IMAGE_HIGHLIGHT="spare_*" \
+	  IMAGE_DEF=$(FLOW_RESULTS)/3_place.def IMAGE_PNG=$(CURDIR)/build/images/cpr_spares.png IMAGE_RESOLUTION=2.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl \
+	  > build/images/cpr_spares.log 2>&1
+	python3 scripts/shrink_png.py build/images/cpr_spares.png doc/images/cpr_spares.png
 
 # a DEF of each stage, for sign-off, the floorplan check and pictures
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb

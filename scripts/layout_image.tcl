@@ -1,4 +1,5 @@
-# layout picture of a DEF: IMAGE_DEF, IMAGE_PNG, IMAGE_RESOLUTION (um per pixel); run in the GUI build with -gui -exit
+# layout picture of a DEF: IMAGE_DEF, IMAGE_PNG, IMAGE_RESOLUTION (um per pixel), IMAGE_HIDE and
+# IMAGE_HIGHLIGHT (instances by name pattern); run in the GUI build with -gui -exit
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -7,6 +8,13 @@ read_def $::env(IMAGE_DEF)
 gui::fit
 if {[info exists ::env(IMAGE_HIDE)]} {
   foreach control [split $::env(IMAGE_HIDE) ,] { gui::set_display_controls $control visible false }
+}
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(IMAGE_HIGHLIGHT) [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 0
+    }
+  }
 }
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
