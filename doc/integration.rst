@@ -3,8 +3,8 @@ Integration
 
 ``cpr`` is delivered as a flat hard macro. The chip places four copies, one
 per sensor tile, between the tile receivers and the output merger. The
-figures below come from the release run of version 1.1 (Runs, "Release
-1.1"), on the routed layout at the locked outline.
+figures below come from the release run of version 1.2 (Runs, "Release
+1.2"), on the routed layout at the locked outline.
 
 Views
 -----
@@ -59,7 +59,7 @@ The setup and hold arcs include the block's 5% on-chip variation. The
 clock-to-output arcs and the insertion (clock tree path) tables are nominal.
 The chip's own derates then apply to the clock-to-output arcs, but the timer
 applies no derate to a model's insertion, so at the chip a model's insertion
-reads about 5% short of flat timing with derates (2.64 against 2.78 ns for
+reads about 5% short of flat timing with derates (2.65 against 2.77 ns for
 the latest core_clk register at slow). Chip-level balancing of ``core_clk``
 should use the derated figures in `Clocks`_. Exceptions that name inner pins
 (the bounds on crossings between clocks) are left out of the models, and the
@@ -77,7 +77,7 @@ taken as a pin load, and the four antenna diodes that the routed netlist
 leaves out each move a figure by a few picoseconds, and 20 ps is less than
 half the 50 ps hold uncertainty, so an error within it stays covered at the
 chip. In the release run every one of the 66 items passed, and the largest
-difference was 15 ps (hold of the pixel inputs at slow).
+difference was 10 ps (hold of the pixel inputs at slow).
 
 .. list-table::
    :header-rows: 1
@@ -86,17 +86,17 @@ difference was 15 ps (hold of the pixel inputs at slow).
      - model insertion, slow: earliest / latest (ns)
      - fast
    * - ``core_clk``
-     - 2.27 / 2.64
-     - 0.97 / 1.16
+     - 2.28 / 2.64
+     - 0.99 / 1.19
    * - ``rx_clk``
-     - 1.50 / 1.56
-     - 0.67 / 0.72
+     - 1.55 / 1.61
+     - 0.70 / 0.74
    * - ``out_clk``
-     - 1.52 / 1.60
-     - 0.64 / 0.66
+     - 1.29 / 1.33
+     - 0.58 / 0.62
    * - ``apb_clk``
-     - 0.75 / 0.78
-     - 0.32 / 0.34
+     - 0.73 / 0.75
+     - 0.31 / 0.32
 
 These are the models' own nominal figures, as ``make check-views`` read them
 from the release run's views.
@@ -187,8 +187,8 @@ the whole core, every 30 um, centred at x = 45.32 + 30 k um for VDD and
 straps, which must cross the block at least every 200 um in y, each landing
 on every strap of its net that it crosses. The block itself draws no
 TopMetal2. Static IR drop was taken with one source on a strap of each net
-at every 200 um crossing: the worst drop is 0.048% of the supply on VDD and
-on VSS at the typical corner with the workload's activity (62.5 mW),
+at every 200 um crossing: the worst drop is 0.046% of the supply on VDD and
+0.044% on VSS at the typical corner with the workload's activity (64.1 mW),
 against the block's share of 3%. The chip grid's own drop adds to it.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole die, one
@@ -214,33 +214,34 @@ clock pin, with sign-off's parasitics and the SDC's derates.
      - fast
      - limit: insertion / skew (ns)
    * - ``core_clk``
-     - 2.77 / 2.38
-     - 1.78 / 1.51
-     - 1.22 / 1.02
+     - 2.77 / 2.39
+     - 1.80 / 1.54
+     - 1.24 / 1.04
      - 3.0 / 0.6
    * - ``rx_clk``
-     - 1.63 / 1.58
-     - 1.08 / 1.03
-     - 0.76 / 0.70
+     - 1.69 / 1.62
+     - 1.11 / 1.06
+     - 0.78 / 0.73
      - 2.7 / 0.5
    * - ``out_clk``
-     - 1.68 / 1.59
-     - 1.05 / 1.02
-     - 0.69 / 0.67
+     - 1.39 / 1.35
+     - 0.92 / 0.89
+     - 0.64 / 0.61
      - 2.7 / 0.5
    * - ``apb_clk``
-     - 0.81 / 0.79
-     - 0.52 / 0.50
-     - 0.35 / 0.33
+     - 0.78 / 0.77
+     - 0.50 / 0.48
+     - 0.34 / 0.32
      - none
    * - ``scan_clk`` (shift)
-     - 3.56 / 2.77
-     - 2.27 / 1.80
-     - 1.57 / 1.24
+     - 3.54 / 2.64
+     - 2.26 / 1.73
+     - 1.56 / 1.19
      - none
 
-The twelve macros are on the ``core_clk`` tree and see it between 2.38 and
-2.66 ns at slow. Every port budget counts from the mean clock arrival at the
+The twelve macros are on the ``core_clk`` tree and see it between 2.39 and
+2.67 ns at slow. The figures include the 250 spare flip-flops (Spare cells
+and metal revision). Every port budget counts from the mean clock arrival at the
 block's registers of that clock, so the chip times its side of each port
 from the clock edge at the block's pin, as the handed-off SDCs do.
 

@@ -202,6 +202,24 @@ macros.
      - 0
      - 1.832
      - "Layout with spare islands"
+   * - the same layout, figures recorded (65ccd48)
+     - sign-off (PASS)
+     - +0.39
+     - 0.00
+     - +0.10 (functional, fast)
+     - 0
+     - 0
+     - 1.832
+     - "Release 1.2"
+   * - release 1.2 from a fresh clone (65ccd48)
+     - release sign-off (PASS)
+     - +0.39
+     - 0.00
+     - +0.10 (functional, fast)
+     - 0
+     - 0
+     - 1.832
+     - "Release 1.2", "Revision rehearsal"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from
