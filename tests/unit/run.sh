@@ -27,7 +27,8 @@ build_and_run() {
   grep -E "^FAIL|passed, " "$out/$top.log"
 }
 
-build_and_run apb_core_tb "$rtl/cpr_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/apb_regs.sv" \
+build_and_run apb_core_tb "$rtl/cpr_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/revision_bit.sv" \
+  "$rtl/revision_bits.sv" "$root/tb/cells/sg13g2_tiehi.sv" "$root/tb/cells/sg13g2_tielo.sv" "$rtl/apb_regs.sv" \
   "$rtl/core_bridge.sv" "$unit/apb_core_tb.sv"
 build_and_run frame_control_tb "$rtl/cpr_pkg.sv" "$rtl/frame_control.sv" \
   "$unit/frame_control_tb.sv"
