@@ -337,8 +337,8 @@ Not checked
 - Sign-off's DRC runs without the kit's extra rules. The kit's whole deck,
   run once on the release GDS, flags only off-grid Metal1 pins inside the
   four 1P macros, four times the count of the macro's own GDS. Nothing in
-  the block's own cells and wiring, and nothing in the 2P macros, is
-  flagged. The off-grid pins stay open with the kit's macro. The deck flags
+  the block's own cells and wiring, the spare islands included, and nothing
+  in the 2P macros, is flagged. The off-grid pins stay open with the kit's macro. The deck flags
   M2.c1 inside the 2P macro whenever a layout holds it in two orientations
   (in deep mode only), so a chip that places further 2P macros in another
   orientation than R0 may see those markers in the block too.

@@ -219,7 +219,8 @@ macros.
      - 0
      - 0
      - 1.832
-     - "Release 1.2", "Revision rehearsal"
+     - "Release 1.2", "Revision rehearsal", "Kit's full DRC deck on the
+       release 1.2 layout"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
 (final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from

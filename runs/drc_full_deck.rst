@@ -50,3 +50,5 @@ orientations in one layout (Runs, "Macro orientations under the kit's whole
 DRC deck"). The whole deck on the release 1.1 GDS is recorded in Runs, "Kit's
 full DRC deck on the release 1.1 layout", and replaces the open item of this
 record.
+The deck on the release 1.2 GDS, with the spare islands, is recorded in
+Runs, "Kit's full DRC deck on the release 1.2 layout".
