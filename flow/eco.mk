@@ -1,4 +1,4 @@
-ECO_SETTINGS := flow/eco.tcl flow/eco_check.tcl flow/eco.mk flow/config.mk flow/routing.mk \
+ECO_SETTINGS := flow/eco.tcl flow/layout_state.tcl flow/eco_check.tcl flow/eco.mk flow/config.mk flow/routing.mk \
   flow/global_route.tcl constraints/cpr_func.sdc constraints/cpr_shift.sdc constraints/cpr_environment.sdc
 
 .PHONY: eco

@@ -188,13 +188,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
 remove_fillers
 
-proc cell_state {} {
-  set state {}
-  foreach inst [$::block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
+source $flow_dir/layout_state.tcl
 
 proc net_state {} {
   set state {}
@@ -206,16 +200,6 @@ proc net_state {} {
   return $state
 }
 
-proc wire_state {} {
-  set state {}
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set state [$net getName] [list [$wire getLength] [$wire count]]
-    }
-  }
-  return $state
-}
 
 set cells_before [cell_state]
 set nets_before [net_state]

@@ -14,7 +14,9 @@ Layout
 ``flow/revision.tcl`` read the routed database of the layout of 195bba4
 (the database that release 1.2 signs off), moved the wire of each changed
 bit from one cell of its pair to the other, destroyed the wires of the
-moved nets and routed them again incrementally. Its report::
+moved nets and routed them again incrementally. Its report, from a second
+run after the script had learnt to count changed cells (the netlist it
+wrote is byte for byte that of the first run, which was simulated)::
 
    revision of .../6_final.odb: 0x01 to 0x02, asked 0x02
    cells added, removed, moved or resized: 0
