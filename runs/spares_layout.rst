@@ -51,8 +51,9 @@ utilization is 62.96% against the 63% limit. Six tie-low cells an island,
 one for every eight inputs, would have taken 43,100 um2 and 63.04%. One
 tie-low holds all 48 inputs instead: its net is constant, the static timer
 applies no fanout limit to it, and sign-off's electrical check passed with
-it (below). The net is dont_touch, so that no repair buffers it; the repair
-reports it as a constant output held too many pins (RSZ-9918) and leaves it.
+it (below). The net is dont_touch, so that no repair buffers it; the
+repair names the 125 nets as constants that it leaves as they are (Log
+excerpts, section "Spare islands").
 
 Layouts
 -------
@@ -143,11 +144,11 @@ power of 250 flip-flops and their leaves.
 The router's crosstalk estimate at global route stands as in release 1.1:
 78 reset nets longer than 200 um get twice the spacing (64 before, the
 spare flip-flops' resets added), and the estimate names no net at the
-warning level (19 found below it, against 14)::
+warning level (19 found below it, against 14; Log excerpts, section "Spare
+islands")::
 
    reset nets: 78 of 2708 longer than 200 um get double spacing
-   [INFO RSZ-9970] Found 19 net(s) ahead of set or reset pins or into blocks that switching neighbours could flip.
 
 During the ECO stage's repair, with the wires of the changed nets removed,
-it again warned about 15 reset nets (RSZ-9971), as it did in release 1.1.
-Crosstalk was not analysed beyond these estimates.
+it again warned about 15 reset nets, as it did in release 1.1. Crosstalk
+was not analysed beyond these estimates.
