@@ -89,3 +89,13 @@ passed coverage and mutants (27 of 30, 16 of 20), the floorplan step reported
 62.2% utilization with every item of the new floorplan check passing, and
 the layout step read the release DEF byte for byte (setup +0.443 ns, hold
 +0.059 ns).
+
+Release 1.2 was tried the same way, first from a fresh clone of 44ad7b1. Its
+unit step failed: the unit testbench of the APB registers did not list the
+new revision cells and the tie cell models (``Cannot find file containing
+module: 'revision_bits'``), and the other 7 steps passed. With the file list
+mended (ed24e15), a fresh clone of b5d85ad passed all 8 steps in 1,317 s
+(22 minutes). The floorplan step reported 62.96% utilization with every
+spare and revision item passing, ``spare_places`` on the final DEF among
+them, and the layout step read the release DEF byte for byte (setup
++0.388 ns, hold +0.104 ns).
