@@ -93,6 +93,7 @@ revision-rehearsal: gds
 	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/revision.tcl \
 	  RUN_LOG_NAME_STEM=revision REVISION_INPUT=$(FLOW_RESULTS)/6_final.odb REVISION=$(REVISION)
 	grep -q "^REVISION PASS" $(REVISION_WORK)/reports/ihp-sg13g2/cpr/base/revision.rpt
+	signoff run signoff/cpr_revision.toml --only frozen --out $(SIGNOFF_OUT)/revision -v
 	bash scripts/revision_sim/run.sh $(REVISION_RESULTS)/revision.v $(REVISION)
 
 # hand-off views of the routed block. The database is the flow's final one, or that of the folder

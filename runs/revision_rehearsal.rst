@@ -33,10 +33,26 @@ wrote is byte for byte that of the first run, which was simulated)::
 The nets keep their names, so the net named after a bit's tie-high cell is
 now driven by its tie-low cell. The netlist written from the copy differs
 from the released one in exactly those four connections (eight lines of a
-text diff), and no cell moved, so the base layers are unchanged. The
-rehearsal routed in seconds, since only four short nets changed. The
-sign-off command's frozen table was not run on the copy; release 1.3 will
-run it on its own patch.
+text diff). The rehearsal routed in seconds, since only four short nets
+changed.
+
+The sign-off command's frozen table then compared the copy's DEF with the
+released one (``signoff/cpr_revision.toml``, ``--only frozen``): the same
+cells in the same places, the clock tree, the pins, their order and the
+outline unchanged, and no change on Metal5, Via4, TopVia1 and TopMetal1::
+
+   PASS  frozen       9 of 9 items passed, 103 s
+           pass base_layers: 0 changes
+           pass clock_tree: 0 changes
+           pass layer/Metal5: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
+Run first with Metal1 to Metal4 and Via1 to Via3 in the frozen list as
+well, the table failed on exactly those seven masks, each with the new vias
+and wires of the two bit nets (bit 0 on Metal1 to Metal3, bit 1 on Metal1
+to Metal4). So the revision changes seven masks, Metal1 to Metal4 and Via1
+to Via3, and the sign-off command counts two rerouted nets: the bit nets
+that carry wires; the unread nets of the idle cells have none.
 
 The script was seen to fail on a database without revision cells (``no
 cell pair for bit 0``) and on a revision of 0x102, which the pairs cannot
