@@ -257,9 +257,9 @@ as 0 and are ignored on writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43505201
+     - 0x43505202
      - bits 31:8 block identifier (0x435052), bits 7:0 metal revision
-       (0x01 in this release; see the Specification, "Spare cells and
+       (0x02 in this release; see the Specification, "Spare cells and
        metal revision")
    * - 0x004
      - ``CONTROL``
@@ -313,7 +313,8 @@ as 0 and are ignored on writes.
      - ``DROPPED_BEATS``
      - RO
      - 0
-     - bits 15:0, beats dropped outside a frame (mirror)
+     - bits 15:0, beats dropped outside a frame, held at 0xFFFF once
+       reached (mirror)
    * - 0x02C
      - ``CLUSTER_COUNT``
      - RO
@@ -350,7 +351,9 @@ as 0 and are ignored on writes.
      - 0
      - bits 31:16 gain, 15:0 pedestal, from the last completed read
 
-Counters wrap. Write-only registers read as 0. An access ends with
+Counters wrap, except ``DROPPED_BEATS``, which stays at 0xFFFF until a core
+reset clears it. A beat outside a frame is dropped and leaves the pixel
+buffer whatever the count. Write-only registers read as 0. An access ends with
 ``apb_pslverr`` = 1, and has no effect, when
 
 - the address is not in the table, or the access writes a read-only

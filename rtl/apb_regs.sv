@@ -71,7 +71,7 @@ module apb_regs (
 
   // ID: bits 31:8 are the design's, bits 7:0 the metal revision
   localparam logic [23:0] ID_DESIGN = 24'h43_5052;
-  localparam logic [7:0] ID_REVISION = 8'h01;
+  localparam logic [7:0] ID_REVISION = 8'h02;
 
   localparam cpr_pkg::settings_t SETTINGS_RESET = '{
     seed_threshold: 16'h0100,

@@ -363,7 +363,9 @@ module frame_control #(
       rejected_sample <= rejected_count;
       cluster_count <= cluster_count + 32'(accepted_sample);
       reject_count <= reject_count + 32'(rejected_sample);
-      if (drop_beat) begin
+      // saturates at 0xFFFF, so that a long run of dropped beats never reads as a small count;
+      // the beat is dropped all the same (fifo_ready)
+      if (drop_beat && dropped_beats != 16'hFFFF) begin
         dropped_beats <= dropped_beats + 16'd1;
       end
     end
