@@ -10,7 +10,7 @@ include tb/bench.mk
 include tools/equiv.mk
 
 .PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
-  check-topmetal2 scan-shift four-state own-checks views check-views revision-rehearsal signoff ci
+  check-topmetal2 scan-shift four-state own-checks views check-views revision-sim signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -22,7 +22,9 @@ help:
 	@echo "synth           synthesis"
 	@echo "floorplan       floorplan, macros, pins, power grid"
 	@echo "place           scan replacement and placement"
-	@echo "eco             timing and limit repair on the routed layout, run by gds"
+	@echo "eco             timing and limit repair on the routed base layout"
+	@echo "base            the base layout (release 1.2), rebuilt and checked by its digest"
+	@echo "revision        metal revision 0x02 of the base, the final layout"
 	@echo "early           sign-off's early check on the placed layout"
 	@echo "slack           setup slack per clock on the placed layout"
 	@echo "images          layout picture of the placed block for the documents"
@@ -34,7 +36,7 @@ help:
 	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
 	@echo "scan-shift      shift through every scan chain of the final netlist"
 	@echo "four-state      no unknown control output after reset, RTL and final netlist"
-	@echo "revision-rehearsal metal revision of a scratch copy of the routed layout, simulated"
+	@echo "revision-sim    every bench run on the revised netlist"
 	@echo "views           hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
 	@echo "check-views     hand-off views read back and compared with flat timing"
 	@echo "signoff         every sign-off check and the project's own checks"
@@ -74,35 +76,30 @@ images: place
 	  openroad -gui -exit scripts/layout_image.tcl > build/images/cpr_placed.log 2>&1
 	python3 scripts/shrink_png.py build/images/cpr_placed.png doc/images/cpr_placed.png
 
-# a final DEF older than the placed one belongs to an earlier layout and is left out
+# The base's placement is judged with the spares free and ID revision 0x01; the revision's
+# final layout, in a second pass, with the spares that the patch used and revision 0x$(REVISION).
+# A final DEF older than the placed one belongs to an earlier layout and is left out.
 check-floorplan: place
-	final=$(FLOW_RESULTS)/6_final.def; \
+	final=$(FINAL_RESULTS)/6_final.def; \
 	if [ -z "$$CHECK_FINAL_DEF" ] && [ $$final -nt $(FLOW_RESULTS)/3_place.def ]; then export CHECK_FINAL_DEF=$$final; fi; \
-	$(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+	status=0; CHECK_REVISION=01 $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	if [ -n "$$CHECK_FINAL_DEF" ]; then \
+	  CHECK_DEF=$$CHECK_FINAL_DEF CHECK_FINAL_DEF= CHECK_ITEMS="spare_islands spare_ties spare_halos revision_pairs" \
+	    CHECK_REVISION=$(REVISION) CHECK_USED_SPARES=$(REVISION_RESULTS)/revision_spares.txt \
+	    $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	fi; exit $$status
 
-# Metal revision rehearsal on a scratch copy of the routed database: the ID revision bits are
-# set to REVISION by moving their wires, only those nets are routed again, and the netlist of
-# the copy is simulated. The copy is never released.
-REVISION ?= 02
-REVISION_WORK := $(CURDIR)/build/revision
-REVISION_RESULTS := $(REVISION_WORK)/results/ihp-sg13g2/cpr/base
-
-revision-rehearsal: gds
-	rm -rf $(REVISION_WORK)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(REVISION_WORK) \
-	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/revision.tcl \
-	  RUN_LOG_NAME_STEM=revision REVISION_INPUT=$(FLOW_RESULTS)/6_final.odb REVISION=$(REVISION)
-	grep -q "^REVISION PASS" $(REVISION_WORK)/reports/ihp-sg13g2/cpr/base/revision.rpt
-	signoff run signoff/cpr_revision.toml --only frozen --out $(SIGNOFF_OUT)/revision -v
-	bash scripts/revision_sim/run.sh $(REVISION_RESULTS)/revision.v $(REVISION)
+# every bench run on the revised netlist, with the cells' own models
+revision-sim: gds
+	bash scripts/revision_sim/run.sh $(FINAL_RESULTS)/6_final.v $(REVISION)
 
 # hand-off views of the routed block. The database is the flow's final one, or that of the folder
 # in VIEWS_DB_DIR (6_final.odb, .def, .v, .gds), in which case the layout flow is not run.
 VIEWS ?= build/views
 VIEWS_RUN ?= build/views_run
-VIEWS_DB_DIR ?= $(FLOW_RESULTS)
+VIEWS_DB_DIR ?= $(FINAL_RESULTS)
 VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/cpr/parasitics
-VIEWS_LAYOUT := $(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(VIEWS_DB_DIR))),gds)
+VIEWS_LAYOUT := $(if $(filter $(abspath $(FINAL_RESULTS)),$(abspath $(VIEWS_DB_DIR))),gds)
 
 # extraction corners of sign-off and the factor on its nominal capacitance
 VIEWS_CORNERS := slow:slow_1p08V_125C:1.12 typ:typ_1p20V_25C:1 fast:fast_1p32V_m40C:0.88
@@ -152,7 +149,7 @@ views: $(VIEWS_LAYOUT)
 	  IFS=: read corner name scale <<< "$$entry"; \
 	  ln -s $(abspath $(VIEWS))/cpr_$$corner.spef $(VIEWS_RUN)/parasitics/$$name.spef; \
 	done
-	$(MAKE) -o gds reset-report FLOW_RESULTS=$(abspath $(VIEWS_DB_DIR)) SIGNOFF_SPEF_DIR=$(abspath $(VIEWS_RUN)/parasitics)
+	$(MAKE) -o gds reset-report FINAL_RESULTS=$(abspath $(VIEWS_DB_DIR)) SIGNOFF_SPEF_DIR=$(abspath $(VIEWS_RUN)/parasitics)
 	cp build/reset_report.txt $(VIEWS)/reset_report.txt
 	ls -l $(VIEWS)
 
@@ -164,29 +161,34 @@ check-views:
 
 # own checks on the routed layout, with sign-off's parasitics of each corner where that run read
 # this very DEF, else the flow's own
-SIGNOFF_SPEF_DIR = $(shell python3 scripts/signoff_parasitics.py $(SIGNOFF_OUT)/cpr $(FLOW_RESULTS)/6_final.def)
+SIGNOFF_SPEF_DIR = $(shell python3 scripts/signoff_parasitics.py $(SIGNOFF_OUT)/cpr $(FINAL_RESULTS)/6_final.def)
 
 check-clocks: gds
-	CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) \
+	CLOCK_CHECK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) \
 	  $(PNR_EXE) -no_init -exit scripts/check_clocks.tcl
 
 reset-report: gds
-	RESET_REPORT_DB=$(FLOW_RESULTS)/6_final.odb RESET_REPORT_OUT=build/reset_report.txt \
+	RESET_REPORT_DB=$(FINAL_RESULTS)/6_final.odb RESET_REPORT_OUT=build/reset_report.txt \
 	  RESET_REPORT_SPEF_DIR=$(SIGNOFF_SPEF_DIR) $(PNR_EXE) -no_init -exit scripts/reset_report.tcl
 
 worst-paths: gds
-	WORST_PATHS_DB=$(FLOW_RESULTS)/6_final.odb WORST_PATHS_SPEF_DIR=$(SIGNOFF_OUT)/cpr/parasitics \
+	WORST_PATHS_DB=$(FINAL_RESULTS)/6_final.odb WORST_PATHS_SPEF_DIR=$(SIGNOFF_OUT)/cpr/parasitics \
 	  WORST_PATHS_OUT=build/worst_paths.txt $(PNR_EXE) -no_init -exit scripts/worst_paths.tcl
 
 check-topmetal2: gds
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds
 
 scan-shift: gds
-	bash scripts/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+	bash scripts/scan_shift/run.sh $(FINAL_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
 
 four-state: gds
 	bash scripts/four_state/run.sh rtl
-	bash scripts/four_state/run.sh $(FLOW_RESULTS)/6_final.v
+	bash scripts/four_state/run.sh $(FINAL_RESULTS)/6_final.v
+
+# the revised netlist against the new RTL, with the hints of the new RTL's synthesis
+EQUIV_RESULTS := $(FINAL_RESULTS)
+EQUIV_STAGES := $(PROOF_WORK)/results/1_2_stages
+equiv: gds proof-netlist
 
 own-checks: check-floorplan check-clocks reset-report check-topmetal2 scan-shift four-state equiv
 

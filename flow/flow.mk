@@ -10,9 +10,14 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/cpr/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# synthesis inputs
+# Synthesis inputs. rtl/ holds the released function; the base layout is built from a copy of
+# it with the metal revision's change taken back, and the new RTL is synthesized only for the
+# revision's proof (flow/revision.mk).
 SYNTH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+REVISION_DIFF := eco/release_1_3.diff
+BASE_SOURCES := $(CURDIR)/build/base_sources
+SYNTH_RTL := $(addprefix $(BASE_SOURCES)/,$(DESIGN_RTL))
 SYNTH_SDC := constraints/cpr_func.sdc
 SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -29,7 +34,7 @@ FLOW_NETLIST_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) -o $(FLOW_NETLIST) -o $(FLOW_NETLIST_SDC)
 
-.PHONY: synth floorplan place cts route gds layout-image spares-image flow-clean
+.PHONY: synth floorplan place cts route base layout-image spares-image flow-clean
 
 synth: $(FLOW_NETLIST)
 
@@ -38,7 +43,7 @@ synth: $(FLOW_NETLIST)
 SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_SDC) constraints/cpr_environment.sdc $(SYNTH_SCRIPT)
 
 define update_stamp
-mkdir -p $(FLOW_RESULTS)
+mkdir -p $(dir $(1))
 { sha256sum $(2); echo "$(3)"; } > $(1).new
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
@@ -46,18 +51,31 @@ endef
 .PHONY: stamps-force
 stamps-force:
 
-$(FLOW_RESULTS)/synth.inputs: stamps-force
+# the base's sources, made again on every call; the stamps below read their content only
+.PHONY: base-sources
+base-sources:
+	rm -rf $(BASE_SOURCES).new && mkdir -p $(BASE_SOURCES).new
+	cp -r rtl $(BASE_SOURCES).new/rtl
+	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_SOURCES).new < $(REVISION_DIFF)
+	rm -rf $(BASE_SOURCES) && mv $(BASE_SOURCES).new $(BASE_SOURCES)
+
+$(FLOW_RESULTS)/synth.inputs: stamps-force base-sources
 	@$(call update_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_TOP) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
+# synthesis of the sources $(4) into the results, reports and logs folders $(1), $(2) and $(3)
+define synthesize
+mkdir -p $(1) $(2) $(3)
+$(SYNTH_VERSION) > $(3)/1_2_yosys.log
+SYNTH_TOP="$(SYNTH_TOP)" SYNTH_RTL="$(4)" SYNTH_SDC=$(SYNTH_SDC) \
+SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
+SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_STAGES=$(1)/1_2_stages \
+SYNTH_REPORTS=$(2) SYNTH_NETLIST=$(1)/1_2_yosys.v.tmp \
+$(SYNTH_RUN) >> $(3)/1_2_yosys.log 2>&1
+cp $(SYNTH_SDC) $(1)/1_2_yosys.sdc
+endef
+
 $(FLOW_NETLIST): $(FLOW_RESULTS)/synth.inputs
-	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
-	$(SYNTH_VERSION) > $(FLOW_LOGS)/1_2_yosys.log
-	SYNTH_TOP="$(SYNTH_TOP)" SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_STAGES=$(FLOW_RESULTS)/1_2_stages \
-	SYNTH_REPORTS=$(FLOW_REPORTS) SYNTH_NETLIST=$@.tmp \
-	$(SYNTH_RUN) >> $(FLOW_LOGS)/1_2_yosys.log 2>&1
-	cp $(SYNTH_SDC) $(FLOW_NETLIST_SDC)
+	$(call synthesize,$(FLOW_RESULTS),$(FLOW_REPORTS),$(FLOW_LOGS),$(SYNTH_RTL))
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	mv $@.tmp $@
 
@@ -100,10 +118,10 @@ cts: place $(FLOW_RESULTS)/clock_tree.settings
 route: cts $(FLOW_RESULTS)/routing.settings
 	$(FLOW_MAKE) route
 
-# the final DEF, netlist and GDS
+# the base's final DEF, netlist and GDS
 # the flow's GDS merge runs on every call, so the final files are remade only when the routed
 # database is newer than them
-gds: route
+base: route
 	@if [ -s $(FLOW_RESULTS)/6_final.gds ] && [ $(FLOW_RESULTS)/6_final.gds -nt $(FLOW_RESULTS)/5_route.odb ]; then \
 	  echo "final DEF, netlist and GDS are up to date"; \
 	else \
@@ -114,7 +132,7 @@ gds: route
 # nets and then halved
 layout-image: gds
 	mkdir -p build/images
-	IMAGE_HIDE="Nets/Power,Nets/Ground" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def \
+	IMAGE_HIDE="Nets/Power,Nets/Ground" IMAGE_DEF=$(FINAL_RESULTS)/6_final.def \
 	  IMAGE_PNG=$(CURDIR)/build/images/cpr_layout.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl > build/images/cpr_layout.log 2>&1
 	python3 scripts/shrink_png.py build/images/cpr_layout.png doc/images/cpr_layout.png
@@ -136,3 +154,4 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 include flow/eco.mk
+include flow/revision.mk

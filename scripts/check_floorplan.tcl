@@ -23,7 +23,7 @@ set spare_reach 170.0
 set tied_inputs 48
 set pair_spread 10.0
 set revision_reach 25.0
-set revision_value 0x01
+set revision_value [format 0x%02X [scan [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "01"}] %x]]
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set sides {
@@ -50,10 +50,23 @@ set spare_mix {
   diode {sg13g2_antennanp 1 1}
 }
 
+# A layout revised in metal alone is judged in a pass of its own, on the items its change can
+# touch, with the spares that it used named in a file.
+set items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : ""}]
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  set used_file [open $::env(CHECK_USED_SPARES)]
+  set used_spares [split [string trim [read $used_file]]]
+  close $used_file
+}
+
 set failures 0
 set skipped {}
 proc report {item passed detail} {
-  global failures
+  global failures items
+  if {[llength $items] && $item ni $items && $item ne "input"} {
+    return
+  }
   puts [format "%s %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
   if {!$passed} {
     incr failures
@@ -921,17 +934,39 @@ set tie_faults {}
 set tie_nets 0
 set widest 0
 set on_trees 0
+set used_inputs 0
 dict for {number members} $islands {
   set own_ties [dict create]
+  dict for {role inst} $members {
+    if {[string match tielo_* $role]} {
+      set net [[$inst findITerm L_LO] getNet]
+      if {$net ne "NULL"} {
+        dict set own_ties $net 1
+      }
+    }
+  }
+  # a used spare's inputs have left the tie
+  set expected $tied_inputs
+  dict for {role inst} $members {
+    if {[$inst getName] ni $used_spares} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![dict exists $own_ties [$iterm getNet]])} {
+        incr expected -1
+        incr used_inputs
+      }
+      if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [loads_of [$iterm getNet]] == 0)} {
+        lappend tie_faults "[$inst getName] is named as used but drives nothing"
+      }
+    }
+  }
   dict for {role inst} $members {
     if {![string match tielo_* $role]} continue
     set net [[$inst findITerm L_LO] getNet]
     if {$net eq "NULL"} continue
-    dict set own_ties $net 1
     incr tie_nets
     set widest [expr {max($widest, [loads_of $net])}]
-    if {[loads_of $net] != $tied_inputs} {
-      lappend tie_faults "[$net getName] fanout [loads_of $net], $tied_inputs expected"
+    if {[loads_of $net] != $expected} {
+      lappend tie_faults "[$net getName] fanout [loads_of $net], $expected expected"
     }
     foreach load [$net getITerms] {
       if {[lsearch -exact [dict values $members] [$load getInst]] < 0} {
@@ -943,7 +978,7 @@ dict for {number members} $islands {
     }
   }
   dict for {role inst} $members {
-    if {[string match tielo_* $role]} continue
+    if {[string match tielo_* $role] || [$inst getName] in $used_spares} continue
     set flop [string match flop_* $role]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -973,9 +1008,14 @@ dict for {number members} $islands {
     }
   }
 }
+set used_found [llength [lmap name $used_spares {if {[$block findInst $name] eq "NULL"} continue; set name}]]
+if {$used_found != [llength $used_spares]} {
+  lappend tie_faults "[expr {[llength $used_spares] - $used_found}] used spares not in the layout"
+}
 report spare_ties [expr {[dict size $islands] && ![llength $tie_faults]}] \
   "$tie_nets tie nets, fanout at most $widest ($tied_inputs expected), $on_trees flop clock and reset pins on the\
- clock and reset trees, outputs open; faults: [llength $tie_faults] [lrange $tie_faults 0 4]"
+ clock and reset trees, outputs open; [llength $used_spares] spares used, $used_inputs of their inputs rewired;\
+ faults: [llength $tie_faults] [lrange $tie_faults 0 4]"
 
 # spare cells within reach of every register, counted cell by cell from bins of the reach's size
 set reach [expr {round($spare_reach * $dbu)}]
@@ -1079,7 +1119,8 @@ report spare_halos [expr {[llength $spares] && ![llength $in_halo] && ![llength 
 # The final DEF is read as text, and only up to the end of its components: the spares' places
 # are all that is needed, and the routed DEF is several times the size of the placed one.
 set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
-if {$final_def_path eq ""} {
+if {[llength $items] && "spare_places" ni $items} {
+} elseif {$final_def_path eq ""} {
   puts [format "%s %-20s %s" SKIP spare_places \
     "no final DEF given (CHECK_FINAL_DEF), so spares are not compared; not counted as a pass or a failure"]
   lappend skipped spare_places

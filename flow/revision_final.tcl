@@ -1,0 +1,20 @@
+# The revised layout as the fill stage's database of its own flow variant, read from the
+# spliced DEF, so that the flow's report and GDS stages run on it.
+set input $::env(REVISION_DEF)
+set output $::env(RESULTS_DIR)/6_1_fill.odb
+set report_file $::env(REPORTS_DIR)/revision_antennas.rpt
+file delete -force $output
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $input
+
+set violations [check_antennas -report_file $report_file]
+puts "revision final: antenna violations $violations"
+if {$violations != 0} {
+  error "revision final: $violations antenna violations, see $report_file"
+}
+write_db $output
