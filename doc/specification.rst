@@ -405,9 +405,9 @@ cells, a tie-high and a tie-low side by side, with the bit wired to one of
 them and placed next to the gate of the APB read multiplexer that reads it.
 The eight bit nets are kept through synthesis, so that no constant reaches
 the read multiplexer, and are dont_touch in the layout, so that the tie
-repair does not replace them. This release reads ``ID`` = 0x43505201. A
-revision changes a bit by moving one short wire from one cell of its pair to
-the other.
+repair does not replace them. The base (release 1.2) reads ``ID`` =
+0x43505201 and this release 0x43505202. A revision changes a bit by moving
+one short wire from one cell of its pair to the other.
 
 A metal-only revision is built from the routed database of its base. It
 moves the revision wires, connects the spares that its change needs and
@@ -415,3 +415,57 @@ routes only the changed nets. Its patch is written by hand from the new
 RTL, and the equivalence check proves the patched netlist against the new
 RTL's synthesized netlist. The base layers stay as released: the same cells
 in the same places, the clock tree, pins and outline.
+
+Metal revision 0x02
+-------------------
+
+This release is the first metal-only revision of the base. ``DROPPED_BEATS``
+saturates at 0xFFFF and ``ID`` reads 0x43505202, while the base's cells,
+places, clock tree, pins and outline, and its wiring on Metal4 and above,
+stay those of release 1.2. The base is rebuilt from the checkout: a copy of
+``rtl/`` with the revision's change (``eco/release_1_3.diff``) taken back is
+synthesized and laid out by the unchanged flow, and the build stops unless
+the routed DEF has the SHA-256 of release 1.2 (eeaee64844ed...).
+
+In the base netlist the counter is a chain of half adders whose carry-in is
+the drop enable, a net with three loads: the first sum and carry gates of
+the counter, and a gate towards the pixel buffer's read (``fifo_ready``).
+Saturation changes only the counter's own next state, so the patch gates
+its two loads and leaves the third:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+   * - ``spare_082_nand4_0`` to ``_3``
+     - the outputs of counter bits 0 to 3, 4 to 7, 8 to 11 and 12 to 15
+     - ``dropped_beats_full_n0`` to ``_n3``, 0 where four bits are 1
+   * - ``spare_082_nor4_0``
+     - the four NAND4 outputs
+     - ``dropped_beats_full``, 1 at 0xFFFF
+   * - ``spare_082_mux2_0``
+     - ``A0`` the drop enable, ``A1`` the island's tie-low, ``S``
+       ``dropped_beats_full``
+     - ``dropped_beats_count_enable``, to the counter's two loads
+
+Island 082 is the nearest one with these gates free, 87 um from the
+centre of the counter. The patch finds every object by query, so it is not
+tied to the base's gate names: the registers by name, the counter's logic as
+the gates in the fan-in of their data inputs that are also in the fan-out of
+their outputs, and the drop enable as the one net from outside that feeds
+that logic. It checks that the enable has two loads there and one outside.
+It adds, removes, moves and resizes no cell.
+
+The changed nets are routed in a scratch session from the DEF, on Metal2 and
+Metal3 with Metal1 and Via1 to reach the pins. Every other net is held as
+special wiring, since the router moves any regular wire near its work. Of a
+changed net, the wiring that still joins its kept pins is held too, and the
+router joins its new pins to it at the point on Metal2 or Metal3 nearest
+them. The drop enable thus keeps its Metal4 and Metal5 trunk to the counter,
+and the counter outputs keep their wiring to their loads. The new wiring is
+spliced into the base's DEF text, which is then read as the fill stage's
+database of the flow variant ``revision``, and the flow's report and GDS
+stages make the final files from it.
+

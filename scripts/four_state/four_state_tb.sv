@@ -2,7 +2,7 @@
 
 module four_state_tb;
 
-  localparam logic [31:0] ID_VALUE = 32'h43505201;
+  localparam logic [31:0] ID_VALUE = 32'h43505202;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] COMMAND = 12'h008;
   localparam logic [11:0] STATUS = 12'h00C;
