@@ -108,7 +108,8 @@
       "+test=reset_cases",
       "+test=commit_window",
       "+test=registers",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=dropped_saturation"
     ]
   },
   "spec": "doc/interface.rst",
