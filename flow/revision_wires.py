@@ -337,10 +337,26 @@ def prune(arguments):
         print(f"{name}: {after} of {before} routing statements kept, {len(route)} pins to route{where}")
 
 
-def write_with(base_path, output_path, replacements):
+def supply_pins_to_end(text):
+    """The DEF with the supply pins last in PINS, the order in which the flow made them."""
+    match = re.search(r"^PINS \d+ ;\n(.*?)^END PINS$", text, re.S | re.M)
+    if not match:
+        fail("no PINS section")
+    entries = re.split(r"\n(?=    - )", match.group(1).rstrip("\n"))
+    supply = [entry for entry in entries if "+ SPECIAL" in entry.split("\n")[0]]
+    others = [entry for entry in entries if "+ SPECIAL" not in entry.split("\n")[0]]
+    body = "\n".join(others + supply) + "\n"
+    return text[:match.start(1)] + body + text[match.end(1):]
+
+
+def write_with(base_path, output_path, replacements, supply_pins_last=False):
     before, header, entries, after = read_sections(base_path)
     for name, entry in replacements.items():
         entries[name] = entry
+    if supply_pins_last:
+        # Read back, a DEF makes its pins in its own order, which would put the supply pins
+        # first in the abstract; the flow made them last.
+        before = supply_pins_to_end(before)
     with open(output_path, "w") as target:
         target.write(before)
         target.write(header)
@@ -363,7 +379,7 @@ def splice(arguments):
                 fail(f"{name}: new wiring outside {arguments.layers}: {statement}")
         replacements[name] = join_entry(head, kept + [s for s in new if s not in kept])
         print(f"{name}: {len(kept)} kept and {len(new)} new routing statements")
-    write_with(arguments.pruned_def, arguments.output, replacements)
+    write_with(arguments.pruned_def, arguments.output, replacements, supply_pins_last=True)
 
 
 def canonical(entry):
