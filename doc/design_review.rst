@@ -15,7 +15,12 @@ of that release and the faults that its layout runs showed. The spare cells
 and metal revision of release 1.2 were reviewed against the planned
 metal-only revision (a saturating ``DROPPED_BEATS`` and ``ID`` revision
 0x02), which gave the spare-cell rows S1 to S8 in their own section; they
-are not the S rows of the reset review.
+are not the S rows of the reset review. The plan of that revision, release
+1.3, was reviewed in the same way in ordinary operation, at limits and mode
+changes and against the budgets, which gave rows M1 to M7. The reviewer
+traced the patch in the base netlist and found it sound: the drop enable has
+three loads, two inside the counter's logic and one towards the pixel
+buffer's read.
 
 First round
 -----------
@@ -343,7 +348,9 @@ Release 1.2 spare cells
      - The revision's patch is written by hand: an all-ones detect gates
        only the counter's own loads of the drop enable, and the equivalence
        check proves it against the new RTL's synthesized netlist.
-     - the revision's own equivalence check (not part of this release); the
+     - closed by release 1.3: the patch of island 082's four NAND4, NOR4
+       and MUX2 passes sign-off's equiv check against the new RTL's netlist
+       and its rtl check against the new RTL (Runs, "Release 1.3"); the
        spares it needs are counted by the floorplan check, item
        ``spare_reach``
    * - S2
@@ -396,3 +403,81 @@ Release 1.2 spare cells
      - minor
      - One antenna diode in each island.
      - floorplan check, item ``spare_islands``
+
+Release 1.3 metal revision
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - M1
+     - Synthesis is stamped by its RTL's content, so editing ``rtl/`` in
+       place makes ``make gds`` lay out the new RTL from scratch and never
+       apply the patch. Building the proof's netlist in the flow's folder
+       deletes the base database, and building the base from the 1.2 commit
+       needs git history that a checkout may lack.
+     - serious
+     - ``rtl/`` holds the released function and the change is kept as
+       ``eco/release_1_3.diff``. The base stage synthesizes a copy with the
+       diff taken back and stops unless the routed DEF has the 1.2 SHA-256.
+       The new RTL is synthesized in ``build/proof``, and ``make gds`` ends
+       at the revised layout.
+     - the base stage's digest check (``base-check``) in every ``make gds``;
+       Runs, "Metal revision 0x02 on the release 1.2 base" and "Release 1.3"
+   * - M2
+     - The rehearsal's incremental route put ID bit 1 on Metal4, and the
+       1.2 ECO stage's router moved 796 other nets. The router moves
+       neighbours and clock trunks whatever their wire type, and a frozen
+       list of Metal5 and above cannot see Metal4 and Via3 change.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF, with
+       every other net and the kept part of each changed net held as
+       special wiring, on Metal2 and Metal3, and spliced in. Metal4 and Via3
+       are in the frozen list. The revision counts other nets whose wiring
+       changed.
+     - sign-off frozen (Metal4, Via3 and above unchanged); the revision's
+       wiring comparison (0 other nets), seen to fail on a copy with one
+       other net moved
+   * - M3
+     - The clock, reset, TopMetal2, scan, four-state and worst-path checks
+       read the flow's final files, and the floorplan check's spare ties and
+       revision value fail by construction on a revision.
+     - minor
+     - Every own check reads the revised database. The floorplan check
+       judges the base placement with revision 0x01, and the final layout
+       in a second pass with the used spares and revision 0x02.
+     - own checks of the release run; floorplan check's second pass, seen
+       to fail with no used spares named, with 0x01 expected and with an
+       unused spare named
+   * - M4
+     - The revision script wrote its own database, DEF and netlist but no
+       GDS, while the views expect the flow's final files.
+     - minor
+     - The revised database is the fill stage's database of the flow
+       variant ``revision``, and the flow's report and GDS stages run on it.
+     - ``make gds``, ``make views`` and sign-off read the variant's final
+       files
+   * - M5
+     - The record check holds 1.2's figures only.
+     - minor
+     - A ``--record`` run of the revised layout before the release run.
+     - Runs, "Release 1.3"
+   * - M6
+     - The 1.2 plan stated a 160 um pitch and about 120 islands.
+     - minor
+     - The 1.2 section states the grid as built: 140 um reach, 125 islands.
+     - Specification, "Spare cells and metal revision"
+   * - M7
+     - The saturation test needs 65,536 rx_clk cycles, about twice the
+       stop-and-restart run, and gate simulation repeats it.
+     - minor
+     - The bench is measured against the sign-off command's budget with the
+       new test in it.
+     - bench ``dropped_saturation``; Runs, "Release 1.3" (run times)
+

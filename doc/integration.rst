@@ -324,12 +324,21 @@ reset figures above, and are on no scan chain. Gate and flip-flop inputs are
 tied low and outputs are open, so the spares draw only leakage and the clock
 power of their flip-flops.
 
-``ID`` bits 7:0 are the metal revision, 0x01 in this release. Each bit is
+``ID`` bits 7:0 are the metal revision, 0x02 in this release. Each bit is
 wired to one cell of its own tie-high and tie-low pair (instances
 ``u_apb_regs.u_revision.g_bit[N].u_bit.u_tie_high`` and ``u_tie_low``),
 which stand side by side next to the APB read multiplexer. A revision of
 the block that changes the ID moves those wires in metal; the chip sees it
 only in the register's value.
+
+Release 1.3 is metal revision 0x02 of release 1.2: ``DROPPED_BEATS``
+saturates at 0xFFFF, and ``ID`` reads 0x43505202. It is made of six spares
+of island 082 (four NAND4, the NOR4 and the MUX2) and new wiring on Metal1
+to Metal3, so those six cells are no longer spare. The base layers and
+Metal4 and above are those of 1.2. A chip team that holds release 1.2 gets
+anew the netlist, the parasitics, the timing models and the GDS. The
+abstract LEF, the pins, their order and the outline stay as in 1.2; the
+LEF is the same file byte for byte (Runs, "Release 1.3").
 
 Not checked
 -----------
