@@ -173,6 +173,7 @@ reset-report: gds
 
 worst-paths: gds
 	WORST_PATHS_DB=$(FINAL_RESULTS)/6_final.odb WORST_PATHS_SPEF_DIR=$(SIGNOFF_OUT)/cpr/parasitics \
+	  WORST_PATHS_THROUGH=$(REVISION_RESULTS)/revision_spares.txt \
 	  WORST_PATHS_OUT=build/worst_paths.txt $(PNR_EXE) -no_init -exit scripts/worst_paths.tcl
 
 check-topmetal2: gds

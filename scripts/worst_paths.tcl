@@ -141,4 +141,42 @@ foreach {delay check} {max setup min hold} {
     }
   }
 }
+# the worst path through each cell that a metal revision put to use
+if {[info exists ::env(WORST_PATHS_THROUGH)]} {
+  if {![file readable $::env(WORST_PATHS_THROUGH)]} {
+    puts "FAIL $mode $corner missing $::env(WORST_PATHS_THROUGH)"
+    exit 1
+  }
+  set channel [open $::env(WORST_PATHS_THROUGH)]
+  set names [split [string trim [read $channel]]]
+  close $channel
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "FAIL $mode $corner no cell $name"
+      exit 1
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [get_pins $name/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach {delay check} {max setup min hold} {
+      set worst ""
+      foreach path_end [find_timing_paths -through $output -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+          set worst $path_end
+        }
+      }
+      if {$worst eq ""} {
+        puts "FAIL $mode $corner no timed $check path through $name"
+        exit 1
+      }
+      puts [format "PATH %-5s %-4s %-6s %-22s slack %7.3f ns levels %2d from %s to %s" \
+        $mode $corner $check "through $name" [get_property $worst slack] [levels_of $worst] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+}
 puts "DONE $mode $corner"
