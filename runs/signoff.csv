@@ -10,8 +10,8 @@ cpr,exceptions,12
 cpr,hold_slack_ns,0.104108
 cpr,max_delays_ns,22
 cpr,period_ns,8
-cpr,power_mw,64.054
+cpr,power_mw,64.0562
 cpr,setup_slack_ns,0.3877
-cpr,synth_cells,61684
+cpr,synth_cells,61599
 cpr,timed_endpoints,74539
-cpr,wire_length_um,6.38104e+06
+cpr,wire_length_um,6.38337e+06
