@@ -34,7 +34,7 @@ FLOW_NETLIST_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) -o $(FLOW_NETLIST) -o $(FLOW_NETLIST_SDC)
 
-.PHONY: synth floorplan place cts route base layout-image spares-image flow-clean
+.PHONY: synth floorplan place cts route base layout-image revision-image spares-image flow-clean
 
 synth: $(FLOW_NETLIST)
 
@@ -136,6 +136,17 @@ layout-image: gds
 	  IMAGE_PNG=$(CURDIR)/build/images/cpr_layout.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl > build/images/cpr_layout.log 2>&1
 	python3 scripts/shrink_png.py build/images/cpr_layout.png doc/images/cpr_layout.png
+
+# the metal revision near island 082: its spares and changed nets highlighted, other nets hidden,
+# at 0.1 um a pixel
+revision-image: gds
+	mkdir -p build/images
+	IMAGE_HIDE="Nets/Signal,Nets/Power,Nets/Ground,Nets/Clock,Nets/Reset" IMAGE_HIGHLIGHT="spare_082_*" \
+	  IMAGE_NETS=$(REVISION_RESULTS)/revision_nets.txt IMAGE_AREA="1100 1830 1240 1995" \
+	  IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_PNG=$(CURDIR)/build/images/cpr_revision.png IMAGE_RESOLUTION=0.1 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl \
+	  > build/images/cpr_revision.log 2>&1
+	python3 scripts/shrink_png.py build/images/cpr_revision.png doc/images/cpr_revision.png
 
 # the spare islands highlighted on the placed layout, without nets
 spares-image: place

@@ -1,5 +1,6 @@
-# layout picture of a DEF: IMAGE_DEF, IMAGE_PNG, IMAGE_RESOLUTION (um per pixel), IMAGE_HIDE and
-# IMAGE_HIGHLIGHT (instances by name pattern); run in the GUI build with -gui -exit
+# layout picture of a DEF: IMAGE_DEF, IMAGE_PNG, IMAGE_RESOLUTION (um per pixel), IMAGE_HIDE,
+# IMAGE_HIGHLIGHT (instances by name pattern), IMAGE_NETS (a file whose 'net NAME' lines name
+# nets to highlight) and IMAGE_AREA (x1 y1 x2 y2 in um); run in the GUI build with -gui -exit
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -16,6 +17,19 @@ if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
     }
   }
 }
+if {[info exists ::env(IMAGE_NETS)]} {
+  set channel [open $::env(IMAGE_NETS)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^net (\S+)} $line -> name]} {
+      gui::highlight_net $name 1
+    }
+  }
+  close $channel
+}
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+  gui::zoom_to {*}$area
+}
 save_image -area $area -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
