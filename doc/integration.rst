@@ -203,7 +203,8 @@ Clocks
 The chip's ``core_clk`` is shared with the merger and the other three
 copies, so the chip tree balances to the block's insertion. The figures
 below are the latest and earliest rising arrival at a register or macro
-clock pin, with sign-off's parasitics and the SDC's derates.
+clock pin, with sign-off's parasitics and the SDC's derates. Release 1.3
+keeps the clock tree of 1.2, and its clock check reads the same figures.
 
 .. list-table::
    :header-rows: 1

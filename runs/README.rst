@@ -221,11 +221,50 @@ macros.
      - 1.832
      - "Release 1.2", "Revision rehearsal", "Kit's full DRC deck on the
        release 1.2 layout"
+   * - 1.3: base rebuilt from ``rtl/`` with the revision's diff taken back
+       (651efa2)
+     - GDS, DEF with 1.2's SHA-256
+     - +0.39
+     - 0.00
+     - +0.10 (functional, fast)
+     - 0
+     - 0
+     - 1.832
+     - "Metal revision 0x02 on the release 1.2 base"
+   * - 1.3: metal revision 0x02 on that base (651efa2)
+     - GDS; sign-off frozen, slack and electrical passed
+     - +0.39
+     - 0.00
+     - +0.10 (functional, fast)
+     - not read (28 nets routed in a scratch session)
+     - 0
+     - 1.832
+     - "Metal revision 0x02 on the release 1.2 base"
+   * - the same layout, figures recorded (30e97c9)
+     - sign-off (PASS)
+     - +0.39
+     - 0.00
+     - +0.10 (functional, fast)
+     - not read
+     - 0
+     - 1.832
+     - "Release 1.3"
+   * - release 1.3 from a fresh clone (30e97c9)
+     - release sign-off (PASS)
+     - +0.39
+     - 0.00
+     - +0.10 (functional, fast)
+     - not read
+     - 0
+     - 1.832
+     - "Release 1.3", "Kit's full DRC deck on the release 1.3 layout"
 
-The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``gds``
-(final DEF, netlist and GDS), ``layout-image`` and ``flow-clean`` come from
-the fragment ``flow/flow.mk`` and run from the checkout's root, also alone as
-``make -f flow/flow.mk gds``. Each target reruns only the stages after the
+The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
+``base`` (the base's final DEF, netlist and GDS), ``gds`` (the base, then
+the metal revision: the final files of the flow variant ``revision``),
+``layout-image``, ``revision-image`` and ``flow-clean`` come from the
+fragments ``flow/flow.mk`` and ``flow/revision.mk`` and run from the
+checkout's root, also alone as ``make -f flow/flow.mk gds``. Each target reruns only the stages after the
 first one whose settings changed in content. The flow works in ``build/flow``, and it
 writes the scan chains' shift order to
 ``build/flow/results/ihp-sg13g2/cpr/base/scan_chains.txt``. Tool versions and
