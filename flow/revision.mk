@@ -12,7 +12,7 @@ FINAL_RESULTS := $(REVISION_RESULTS)
 REVISION_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=revision OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 REVISION_SETTINGS := flow/revision.mk flow/revision.tcl flow/layout_state.tcl flow/revision_wires.py \
-  flow/revision_route.tcl flow/revision_final.tcl
+  flow/revision_route.tcl flow/revision_final.tcl flow/read_layout.tcl
 
 # the new RTL, synthesized for the revision's proof alone and never laid out
 PROOF_WORK := $(CURDIR)/build/proof

@@ -5,12 +5,8 @@ set output $::env(RESULTS_DIR)/6_1_fill.odb
 set report_file $::env(REPORTS_DIR)/revision_antennas.rpt
 file delete -force $output
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $input
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+read_layout $input
 
 set violations [check_antennas -report_file $report_file]
 puts "revision final: antenna violations $violations"

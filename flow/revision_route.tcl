@@ -8,12 +8,8 @@ set output $::env(REVISION_ROUTED_DEF)
 set report_dir $::env(REPORTS_DIR)
 file delete -force $output
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $input
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+read_layout $input
 set block [ord::get_db_block]
 
 # the plan: for each changed net, the pins its remaining wiring reaches and the joint
