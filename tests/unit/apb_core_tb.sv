@@ -5,6 +5,7 @@ module apb_core_tb;
   import cpr_pkg::*;
 
   localparam logic [11:0] ID             = 12'h000;
+  localparam logic [31:0] ID_VALUE       = 32'h4350_5202;
   localparam logic [11:0] CONTROL        = 12'h004;
   localparam logic [11:0] COMMAND        = 12'h008;
   localparam logic [11:0] STATUS         = 12'h00C;
@@ -436,12 +437,12 @@ module apb_core_tb;
     check(!pready_in_reset, "pready is 0 while the apb domain is in reset");
 
     // reset values before the link is up
-    expect_read(ID, 32'h4350_5201, 1'b0, "ID");
+    expect_read(ID, ID_VALUE, 1'b0, "ID");
     expect_read(STATUS, 32'h0, 1'b0, "STATUS before link up");
     link_up();
 
     // reset values
-    expect_read(ID, 32'h4350_5201, 1'b0, "ID");
+    expect_read(ID, ID_VALUE, 1'b0, "ID");
     expect_read(CONTROL, 32'h0, 1'b0, "CONTROL reset");
     expect_read(COMMAND, 32'h0, 1'b0, "COMMAND reads 0");
     expect_read(SEED_THRESHOLD, 32'h0100, 1'b0, "SEED_THRESHOLD reset");
@@ -484,7 +485,7 @@ module apb_core_tb;
     write_register(FRAME_COUNT, 32'h0, 1'b1, "write FRAME_COUNT");
     write_register(READOUT_COUNT, 32'h0, 1'b1, "write READOUT_COUNT");
     write_register(CAL_READ_DATA, 32'h0, 1'b1, "write CAL_READ_DATA");
-    expect_read(ID, 32'h4350_5201, 1'b0, "ID unchanged by a refused write");
+    expect_read(ID, ID_VALUE, 1'b0, "ID unchanged by a refused write");
     write_register(CAL_COMMAND, 32'h3, 1'b1, "CAL_COMMAND with both bits");
     status_bit(CAL_BUSY, flag);
     check(!flag, "refused CAL_COMMAND starts nothing");
