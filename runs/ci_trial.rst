@@ -99,3 +99,15 @@ mended (ed24e15), a fresh clone of b5d85ad passed all 8 steps in 1,317 s
 spare and revision item passing, ``spare_places`` on the final DEF among
 them, and the layout step read the release DEF byte for byte (setup
 +0.388 ns, hold +0.104 ns).
+
+Release 1.3 was tried the same way, first from a fresh clone of f15ba62.
+Its unit step failed: the unit testbench of the APB registers still
+expected ``ID`` 0x43505201 (``ID: read 0x000 gave 0x43505202 pslverr 0,
+expected 0x43505201``), and the other 7 steps passed. With the expected value
+mended (db26d5f), a fresh clone of that commit passed all 8 steps in 1,781 s
+(30 minutes), just inside the half hour that CI aims at. The flow step now
+rebuilds the base and makes the revision, whose DEF was the release's byte
+for byte (SHA-256 8fe003e77163...). The floorplan step passed both passes,
+the layout step read setup +0.388 ns and hold +0.104 ns, and the function
+step passed coverage and mutants (27 of 30, 16 of 20) with the new bench run
+in it.
