@@ -257,6 +257,15 @@ macros.
      - not read
      - 0
      - 1.832
+     - "Release 1.3"
+   * - release 1.3 again, from the commit whose CI passed (c4efb3c)
+     - release sign-off (PASS)
+     - +0.39
+     - 0.00
+     - +0.10 (functional, fast)
+     - not read
+     - 0
+     - 1.832
      - "Release 1.3", "Kit's full DRC deck on the release 1.3 layout"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,

@@ -5,9 +5,9 @@ The revision changed Metal1 to Metal3 and Via1 and Via2, so the kit's whole
 deck ran again, extra rules included and density left out, on the GDS of
 the revised layout. It ran in the background from a trial of the revision
 stage on a copy of the 1.2 database, whose DEF is byte for byte that of the
-main build and of the release run of 30e97c9 (SHA-256 8fe003e77163...); the
-release run's GDS has the same content, cell for cell, by KLayout's layout
-comparison (382 cells each)::
+main build and of the release runs of 30e97c9 and c4efb3c (SHA-256
+8fe003e77163...); the GDS of both release runs has the same content, cell
+for cell, by KLayout's layout comparison (382 cells each)::
 
    $PYTHON_EXE $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
      --path=cpr.gds --topcell=cpr --mp=2 --no_density

@@ -4,7 +4,7 @@ Release 1.3
 Version 1.3 is metal revision 0x02 of release 1.2: ``DROPPED_BEATS``
 saturates at 0xFFFF, and ``ID`` reads 0x43505202 (Specification, "Metal
 revision 0x02"; Runs, "Metal revision 0x02 on the release 1.2 base"). It was
-built and signed off from a fresh clone of commit 30e97c9 with an
+built and signed off from a fresh clone of commit c4efb3c with an
 empty ``build/``, by::
 
    make signoff SIGNOFF_FLAGS=--release
@@ -22,7 +22,7 @@ locked limits, so the lock check compared them.
 Verdict
 -------
 
-The whole ``make signoff`` took 46 minutes of wall time (10:14 to 11:00
+The whole ``make signoff`` took 47 minutes of wall time (12:26 to 13:13
 UTC), and every step exited 0. The rebuilt base had release 1.2's digest::
 
    base: routed DEF is release 1.2's (SHA-256 eeaee64844edd6ecb034b62048112623aa3b480c377305964b0d4abfa1c260f9)
@@ -30,23 +30,31 @@ UTC), and every step exited 0. The rebuilt base had release 1.2's digest::
 The sign-off command's verdict, with ``--release``::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  equiv        6 of 6 items passed, 225 s
-   PASS  frozen       11 of 11 items passed, 336 s
-   PASS  electrical   19 of 19 items passed, 764 s
-   PASS  slack        39 of 39 items passed, 767 s
-   PASS  bench        19 of 19 items passed, 904 s
-   PASS  rtl          7 of 7 items passed, 1079 s
-   PASS  gatesim      24 of 24 items passed, 1177 s
-   PASS  lvs          11 of 11 items passed, 1361 s
-   PASS  drc          3 of 3 items passed, 1468 s
-   PASS  ir           2 of 2 items passed, 1517 s
-   PASS  mutants      2 of 2 items passed, 1560 s
+   PASS  equiv        6 of 6 items passed, 213 s
+   PASS  bench        19 of 19 items passed, 242 s
+   PASS  frozen       11 of 11 items passed, 525 s
+   PASS  electrical   19 of 19 items passed, 755 s
+   PASS  slack        39 of 39 items passed, 757 s
+   PASS  rtl          7 of 7 items passed, 981 s
+   PASS  lvs          11 of 11 items passed, 1274 s
+   PASS  ir           2 of 2 items passed, 1419 s
+   PASS  gatesim      24 of 24 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 1424 s
+   PASS  mutants      2 of 2 items passed, 1606 s
    PASS  record       18 of 18 items passed, 0 s
    figures: bench_frame_cycles=512 bench_stop_restart_sequences=26 bench_stop_restart_cycles=41640
      synth_cells=61599 die_area_um2=5.9653e+06 core_area_um2=5.568e+06 cell_area_um2=1.8321e+06
      wire_length_um=6.3834e+06 power_mw=64.056 period_ns=8 setup_slack_ns=0.3877
      hold_slack_ns=0.10411 timed_endpoints=74539 exceptions=12 excepted_endpoints=9410 max_delays_ns=22
    SIGNOFF PASS cpr: 31 passed; not applicable: rebuilt, levels, faults
+
+A first release run, from a fresh clone of 30e97c9, had passed in the same
+way (31 checks, 46 minutes, views, check-views and the netlist runs too).
+The CI trial of the commit after it then failed on a unit testbench that
+still expected revision 0x01 (Runs, "CI trial"), so the release was run
+again from c4efb3c, whose code differs only in that testbench and in a
+shared procedure of the revision's sessions. Both runs made the same revised
+DEF.
 
 The other 18 checks passed as well (design, size, structure, antenna, grid,
 placement, crossings, coverage, parasitics, corners, macros, power,
@@ -105,48 +113,48 @@ kit's cell models:
      - time (s)
    * - ``workload``
      - pass
-     - 100
+     - 82
    * - ``clusters``
      - pass
-     - 92
+     - 87
    * - ``bins``
      - pass
-     - 103
+     - 98
    * - ``readout_stop``
      - pass
-     - 110
+     - 95
    * - ``reset_counts``
      - pass
-     - 129
+     - 127
    * - ``resets``
      - pass
-     - 150
+     - 144
    * - ``stop_restart``
      - pass
-     - 123
+     - 116
    * - ``reset_cases``
      - pass
-     - 146
+     - 104
    * - ``commit_window``
      - pass
-     - 115
+     - 100
    * - ``registers``
      - pass
      - 85
    * - ``scan_mode``
      - pass
-     - 86
+     - 76
    * - ``dropped_saturation``
      - pass
-     - 131
+     - 91
 
-All twelve passed with ``ID`` 0x43505202 expected, in 1370 s (22 minutes) on one
+All twelve passed with ``ID`` 0x43505202 expected, in 1205 s (20 minutes) on one
 thread, from unknown states with every pixel calibrated first::
 
    revision simulation passed: ID revision 02, 12 tests
 
-The whole release, views and the netlist runs included, took 77 minutes
-(10:14 to 11:31 UTC).
+The whole release, views and the netlist runs included, took 76 minutes
+(12:26 to 13:42 UTC).
 
 Spares used
 -----------
