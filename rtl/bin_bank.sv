@@ -54,6 +54,7 @@ module bin_bank #(
   logic [8:0] stage2_address;
   logic [MERGE_W-1:0] stage2_count;
   logic [31:0] read_captured;
+  logic stage2_clock;
 
   // cycle 3
   logic stage3_valid;
@@ -62,6 +63,7 @@ module bin_bank #(
   logic [MERGE_W-1:0] stage3_count;
   logic stage3_forward_recent;
   logic stage3_forward_older;
+  logic stage3_clock;
   logic [31:0] base;
   logic [LOW_W:0] low_sum;
   logic [HIGH_W-1:0] recent_increment;
@@ -164,11 +166,24 @@ module bin_bank #(
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage2_scan <= 1'b0;
-      stage2_address <= '0;
-      stage2_count <= '0;
     end else begin
       stage2_valid <= read_enable;
       stage2_scan <= scan_valid;
+    end
+  end
+
+  clock_gate u_stage2_gate (
+    .clk_in      (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .clk_out     (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_address <= '0;
+      stage2_count <= '0;
+    end else begin
       stage2_address <= read_address;
       stage2_count <= entry_count[head];
     end
@@ -176,8 +191,16 @@ module bin_bank #(
 
   // cycle 2: capture at the macro pins
   // read data goes into these flip-flops with no logic ahead of them, because
-  // the macro's clock-to-output takes about 6.5 ns of the period
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the macro's clock-to-output takes about 6.5 ns of the period. The macro
+  // holds its output between reads, so the capture needs a clock only after one.
+  clock_gate u_stage3_gate (
+    .clk_in      (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .clk_out     (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_captured <= '0;
     end else begin
@@ -190,13 +213,19 @@ module bin_bank #(
     if (!rst_n) begin
       stage3_valid <= 1'b0;
       stage3_scan <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+      stage3_scan <= stage2_scan;
+    end
+  end
+
+  always_ff @(posedge stage3_clock or negedge rst_n) begin
+    if (!rst_n) begin
       stage3_address <= '0;
       stage3_count <= '0;
       stage3_forward_recent <= 1'b0;
       stage3_forward_older <= 1'b0;
     end else begin
-      stage3_valid <= stage2_valid;
-      stage3_scan <= stage2_scan;
       stage3_address <= stage2_address;
       stage3_count <= stage2_count;
       stage3_forward_recent <= stage3_valid & (stage3_address == stage2_address);
@@ -247,10 +276,8 @@ module bin_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recent_valid <= 1'b0;
-      recent_address <= '0;
     end else begin
       recent_valid <= stage3_valid;
-      recent_address <= stage3_address;
     end
   end
 
@@ -263,8 +290,10 @@ module bin_bank #(
 
   always_ff @(posedge recent_clock or negedge rst_n) begin
     if (!rst_n) begin
+      recent_address <= '0;
       recent_data <= '0;
     end else begin
+      recent_address <= stage3_address;
       recent_data <= write_data;
     end
   end

@@ -41,6 +41,15 @@ module calibration
   logic command_pixel;
   logic mailbox_start;
   logic front_busy;
+  logic memory_load;
+
+  // stage clocks
+  logic request_clock;
+  logic memory_clock;
+  logic reading_clock;
+  logic product_clock;
+  logic calibrated_clock;
+  logic mailbox_clock;
 
   // request stage, which also drives the macro pins
   logic                                        request_valid;
@@ -131,7 +140,18 @@ module calibration
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address, data and write strobe hold between accesses, so the strobe can stay high after a mailbox write;
+  // that is harmless because the macro and read_sampled both qualify it with the enable
+  assign memory_load = command_accept | mailbox_start;
+
+  clock_gate u_memory_gate (
+    .clk_in      (clk),
+    .enable      (memory_load),
+    .test_enable (scan_en),
+    .clk_out     (memory_clock)
+  );
+
+  always_ff @(posedge memory_clock) begin
     for (int m = 0; m < MACROS; m++) begin
       memory_write[m] <= mailbox_start & mailbox_write;
       memory_address[m] <= mailbox_start ? mailbox_pixel[11:3] : {command.row[5:0], command.beat};
@@ -185,7 +205,21 @@ module calibration
   end
 
   // request and reading payload
-  always_ff @(posedge clk) begin
+  clock_gate u_request_gate (
+    .clk_in      (clk),
+    .enable      (command_accept),
+    .test_enable (scan_en),
+    .clk_out     (request_clock)
+  );
+
+  clock_gate u_reading_gate (
+    .clk_in      (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .clk_out     (reading_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     request_row <= command.row;
     request_beat <= command.beat;
     request_frame <= command.frame;
@@ -194,6 +228,9 @@ module calibration
       request_sample[p] <= command.pixels[16*p +: SAMPLE_W];
       request_high_gain[p] <= command.pixels[16*p+14 +: 2] == 2'b00;
     end
+  end
+
+  always_ff @(posedge reading_clock) begin
     reading_row <= request_row;
     reading_beat <= request_beat;
     reading_frame <= request_frame;
@@ -235,6 +272,21 @@ module calibration
   assign feed_last = ~SPLIT | captured_repeat | ~captured_beat_kind;
   assign feed_zero = captured_kind == COMMAND_FLUSH;
 
+  // product and calibrated stages, lanes included
+  clock_gate u_product_gate (
+    .clk_in      (clk),
+    .enable      (feed_valid),
+    .test_enable (scan_en),
+    .clk_out     (product_clock)
+  );
+
+  clock_gate u_calibrated_gate (
+    .clk_in      (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .clk_out     (calibrated_clock)
+  );
+
   for (genvar p = 0; p < PIXELS_PER_BEAT; p++) begin : g_pixel_word
     assign pixel_word[p] = read_word[p / 2][32 * (p % 2) +: 32];
   end
@@ -255,14 +307,15 @@ module calibration
     end
 
     calibration_lane u_lane (
-      .clk          (clk),
-      .sample       (sample),
-      .pedestal     (word[15:0]),
-      .gain         (word[31:16]),
-      .high_gain_in (high_gain),
-      .zero         (feed_zero),
-      .energy       (calibrated_energy[j]),
-      .high_gain    (calibrated_high_gain[j])
+      .product_clock    (product_clock),
+      .calibrated_clock (calibrated_clock),
+      .sample           (sample),
+      .pedestal         (word[15:0]),
+      .gain             (word[31:16]),
+      .high_gain_in     (high_gain),
+      .zero             (feed_zero),
+      .energy           (calibrated_energy[j]),
+      .high_gain        (calibrated_high_gain[j])
     );
   end
 
@@ -289,11 +342,14 @@ module calibration
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clock) begin
     product_row <= captured_row;
     product_beat <= captured_beat;
     product_frame <= captured_frame;
     product_settings <= captured_settings;
+  end
+
+  always_ff @(posedge calibrated_clock) begin
     calibrated_row <= product_row;
     calibrated_beat <= product_beat;
     calibrated_frame <= product_frame;
@@ -310,7 +366,6 @@ module calibration
       mailbox_reading <= 1'b0;
       mailbox_select <= '0;
       mailbox_done <= 1'b0;
-      mailbox_read_data <= '0;
     end else begin
       mailbox_issued <= mailbox_start;
       mailbox_sampled <= mailbox_issued & mailbox_reading;
@@ -323,9 +378,21 @@ module calibration
       end else if ((mailbox_issued & ~mailbox_reading) | mailbox_captured) begin
         mailbox_busy <= 1'b0;
       end
-      if (mailbox_captured) begin
-        mailbox_read_data <= mailbox_select[0] ? mailbox_word[63:32] : mailbox_word[31:0];
-      end
+    end
+  end
+
+  clock_gate u_mailbox_gate (
+    .clk_in      (clk),
+    .enable      (mailbox_captured),
+    .test_enable (scan_en),
+    .clk_out     (mailbox_clock)
+  );
+
+  always_ff @(posedge mailbox_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mailbox_read_data <= '0;
+    end else begin
+      mailbox_read_data <= mailbox_select[0] ? mailbox_word[63:32] : mailbox_word[31:0];
     end
   end
 

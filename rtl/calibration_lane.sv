@@ -1,5 +1,6 @@
 module calibration_lane (
-  input  logic        clk,
+  input  logic        product_clock,
+  input  logic        calibrated_clock,
   input  logic [13:0] sample,
   input  logic [15:0] pedestal,
   input  logic [15:0] gain,
@@ -9,7 +10,7 @@ module calibration_lane (
   output logic        high_gain
 );
 
-  // data path only, so no register here takes a reset
+  // data path only, so no register here takes a reset; each stage's clock is gated by the caller
 
   logic signed [16:0] difference;
   logic signed [25:0] low_product;
@@ -29,7 +30,7 @@ module calibration_lane (
   assign high_product = difference * $signed({1'b0, gain[15:8]});
 
   // bits 6:0 of the low product cannot change the rounded energy, so they are not kept
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clock) begin
     low_product_q <= low_product[25:7];
     high_product_q <= high_product;
     high_gain_q <= high_gain_in | zero;
@@ -52,7 +53,7 @@ module calibration_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge calibrated_clock) begin
     energy <= zero_q ? '0 : clamped;
     high_gain <= high_gain_q;
   end

@@ -1,7 +1,8 @@
 module cluster_lane
   import cpr_pkg::*;
 (
-  input  logic clk,
+  input  logic summed_clock,
+  input  logic judged_clock,
 
   // first stage, from the window
   input  logic [2:0][2:0][ENERGY_W-1:0] energy,
@@ -25,7 +26,7 @@ module cluster_lane
   output logic [BIN_W-1:0]  bin
 );
 
-  // data path only, the caller qualifies the flags with its own valid
+  // data path only, the caller qualifies the flags with its own valid and gates each stage's clock
 
   logic [ENERGY_W-1:0]    centre;
   logic                   seed;
@@ -70,7 +71,7 @@ module cluster_lane
                    + SUM3_W'(energy[1][0]) + SUM3_W'(energy[1][1]) + SUM3_W'(energy[1][2])
                    + SUM3_W'(energy[2][0]) + SUM3_W'(energy[2][1]) + SUM3_W'(energy[2][2]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge summed_clock) begin
     seeded <= seed;
     high_gain_q <= &high_gain;
     quadrant_sum_q <= quadrant_sum;
@@ -112,7 +113,7 @@ module cluster_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge judged_clock) begin
     accepted <= seeded & high_gain_q & shape_ok;
     rejected <= seeded & ~(high_gain_q & shape_ok);
     sum3 <= block_sum_q;

@@ -93,6 +93,9 @@ module cluster_pipeline #(
   logic [5:0]         judged_column;
   logic [FRAME_W-1:0] judged_frame;
 
+  logic summed_clock;
+  logic judged_clock;
+
   logic [LANES-1:0]              lane_seeded;
   logic [LANES-1:0]              lane_accepted;
   logic [LANES-1:0]              lane_rejected;
@@ -207,13 +210,31 @@ module cluster_pipeline #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // token payload and lane stages, on the valid of each stage's input
+  clock_gate u_summed_gate (
+    .clk_in      (clk),
+    .enable      (calibrated_valid),
+    .test_enable (scan_en),
+    .clk_out     (summed_clock)
+  );
+
+  clock_gate u_judged_gate (
+    .clk_in      (clk),
+    .enable      (summed_valid),
+    .test_enable (scan_en),
+    .clk_out     (judged_clock)
+  );
+
+  always_ff @(posedge summed_clock) begin
     summed_row <= decision_row;
     summed_column <= decision_column;
     summed_frame <= calibrated_frame;
     summed_pileup_limit <= calibrated_settings.pileup_limit;
     summed_bin_offset <= calibrated_settings.bin_offset;
     summed_bin_shift <= calibrated_settings.bin_shift;
+  end
+
+  always_ff @(posedge judged_clock) begin
     judged_row <= summed_row;
     judged_column <= summed_column;
     judged_frame <= summed_frame;
@@ -221,7 +242,8 @@ module cluster_pipeline #(
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     cluster_lane u_lane (
-      .clk            (clk),
+      .summed_clock   (summed_clock),
+      .judged_clock   (judged_clock),
       .energy         (window_energy[j]),
       .high_gain      (window_high_gain[j]),
       .seed_threshold (calibrated_settings.seed_threshold),

@@ -59,6 +59,8 @@ module cluster_queue
   entry_t                  head_entry;
   logic                    output_free;
   logic                    pop;
+  logic                    cluster_load;
+  logic                    cluster_clock;
 
   // records in column order
   for (genvar l = 0; l < LANES; l++) begin : g_record
@@ -156,17 +158,25 @@ module cluster_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop & ~head_entry.marker) begin
-      cluster.frame <= head_entry.frame;
-      cluster.row <= head_entry.row;
-      cluster.column <= head_entry.column;
-      cluster.sum3 <= head_entry.sum3;
-      cluster.sum2 <= head_entry.sum2;
-      cluster.quadrant <= head_entry.quadrant;
-      cluster.region <= {head_entry.row[5:4], head_entry.column[5:4]};
-      cluster.bin <= head_entry.bin;
-    end
+  // output record
+  assign cluster_load = pop & ~head_entry.marker;
+
+  clock_gate u_cluster_gate (
+    .clk_in      (clk),
+    .enable      (cluster_load),
+    .test_enable (scan_en),
+    .clk_out     (cluster_clock)
+  );
+
+  always_ff @(posedge cluster_clock) begin
+    cluster.frame <= head_entry.frame;
+    cluster.row <= head_entry.row;
+    cluster.column <= head_entry.column;
+    cluster.sum3 <= head_entry.sum3;
+    cluster.sum2 <= head_entry.sum2;
+    cluster.quadrant <= head_entry.quadrant;
+    cluster.region <= {head_entry.row[5:4], head_entry.column[5:4]};
+    cluster.bin <= head_entry.bin;
   end
 
 endmodule

@@ -2,6 +2,7 @@ module core_bridge (
   input  logic               clk,
   input  logic               clk_free,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // apb link, core side
   input  logic               link_open,
@@ -72,6 +73,16 @@ module core_bridge (
   logic readout_active;
   logic cal_active;
 
+  // data word loads and their clocks
+  logic settings_load;
+  logic settings_clock;
+  logic cal_request_load;
+  logic cal_request_clock;
+  logic cal_acknowledge_load;
+  logic cal_acknowledge_clock;
+  logic mirror_load;
+  logic mirror_clock;
+
   // synchronizers from the apb domain
   // these run on the free clock so that their outputs are current in the
   // first cycle after the root gate opens again.
@@ -85,11 +96,15 @@ module core_bridge (
   );
 
   // commit
+  // the handshake flags stay on the core clock because the link clear resets
+  // them; only the data words sit behind gates, each opened by its own load
+  assign settings_load = ~link_clear & ~commit_pending & link_open
+                       & (commit_request_sync != commit_acknowledge);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       commit_acknowledge <= 1'b0;
-      pending_settings <= SETTINGS_RESET;
     end else if (link_clear) begin
       commit_pending <= 1'b0;
       commit_acknowledge <= 1'b0;
@@ -98,8 +113,24 @@ module core_bridge (
         commit_pending <= 1'b0;
         commit_acknowledge <= ~commit_acknowledge;
       end
-    end else if (link_open && commit_request_sync != commit_acknowledge) begin
+    end else if (settings_load) begin
       commit_pending <= 1'b1;
+    end
+  end
+
+  // open in reset too, since the defaults are not zero and a reset held from
+  // time zero gives the simulator no falling edge
+  clock_gate u_settings_gate (
+    .clk_in      (clk),
+    .enable      (settings_load | ~rst_n),
+    .test_enable (scan_en),
+    .clk_out     (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_settings <= SETTINGS_RESET;
+    end else begin
       pending_settings <= commit_settings;
     end
   end
@@ -133,15 +164,15 @@ module core_bridge (
   end
 
   // calibration mailbox
+  assign cal_request_load = ~link_clear & ~cal_pending & link_open & ~cal_active
+                          & (cal_request_sync != cal_acknowledge);
+  assign cal_acknowledge_load = ~link_clear & cal_active & cal_complete;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cal_pending <= 1'b0;
       cal_active <= 1'b0;
       cal_acknowledge <= 1'b0;
-      cal_pending_write <= 1'b0;
-      cal_pending_pixel <= '0;
-      cal_pending_data <= '0;
-      cal_acknowledge_data <= '0;
     end else if (link_clear) begin
       cal_pending <= 1'b0;
       cal_active <= 1'b0;
@@ -152,24 +183,72 @@ module core_bridge (
           cal_pending <= 1'b0;
           cal_active <= 1'b1;
         end
-      end else if (link_open && !cal_active && cal_request_sync != cal_acknowledge) begin
+      end else if (cal_request_load) begin
         cal_pending <= 1'b1;
-        cal_pending_write <= cal_request_write;
-        cal_pending_pixel <= cal_request_pixel;
-        cal_pending_data <= cal_request_data;
       end
-      if (cal_active && cal_complete) begin
+      if (cal_acknowledge_load) begin
         cal_active <= 1'b0;
         cal_acknowledge <= ~cal_acknowledge;
-        cal_acknowledge_data <= cal_complete_data;
       end
     end
   end
 
+  clock_gate u_cal_request_gate (
+    .clk_in      (clk),
+    .enable      (cal_request_load),
+    .test_enable (scan_en),
+    .clk_out     (cal_request_clock)
+  );
+
+  always_ff @(posedge cal_request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_pending_write <= 1'b0;
+      cal_pending_pixel <= '0;
+      cal_pending_data <= '0;
+    end else begin
+      cal_pending_write <= cal_request_write;
+      cal_pending_pixel <= cal_request_pixel;
+      cal_pending_data <= cal_request_data;
+    end
+  end
+
+  clock_gate u_cal_acknowledge_gate (
+    .clk_in      (clk),
+    .enable      (cal_acknowledge_load),
+    .test_enable (scan_en),
+    .clk_out     (cal_acknowledge_clock)
+  );
+
+  always_ff @(posedge cal_acknowledge_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_acknowledge_data <= '0;
+    end else begin
+      cal_acknowledge_data <= cal_complete_data;
+    end
+  end
+
   // status mirror capture
+  assign mirror_load = ~link_clear & link_open & (mirror_request_sync != mirror_acknowledge);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mirror_acknowledge <= 1'b0;
+    end else if (link_clear) begin
+      mirror_acknowledge <= 1'b0;
+    end else if (mirror_load) begin
+      mirror_acknowledge <= mirror_request_sync;
+    end
+  end
+
+  clock_gate u_mirror_gate (
+    .clk_in      (clk),
+    .enable      (mirror_load),
+    .test_enable (scan_en),
+    .clk_out     (mirror_clock)
+  );
+
+  always_ff @(posedge mirror_clock or negedge rst_n) begin
+    if (!rst_n) begin
       mirror_frame_count <= '0;
       mirror_commit_frame <= '0;
       mirror_dropped_beats <= '0;
@@ -177,10 +256,7 @@ module core_bridge (
       mirror_reject_count <= '0;
       mirror_readout_count <= '0;
       mirror_clear_done <= 1'b0;
-    end else if (link_clear) begin
-      mirror_acknowledge <= 1'b0;
-    end else if (link_open && mirror_request_sync != mirror_acknowledge) begin
-      mirror_acknowledge <= mirror_request_sync;
+    end else begin
       mirror_frame_count <= status_frame_count;
       mirror_commit_frame <= status_commit_frame;
       mirror_dropped_beats <= status_dropped_beats;

@@ -468,6 +468,7 @@ module cpr #(
     .clk                  (clk_core),
     .clk_free             (clk_core_free),
     .rst_n                (rst_core_centre_n),
+    .scan_en              (scan_en),
     .link_open            (apb_core_open),
     .link_clear           (apb_core_clear),
     .commit_request       (commit_request),
@@ -526,6 +527,7 @@ module cpr #(
   ) u_frame_control (
     .clk                  (clk_core),
     .rst_n                (rst_core_centre_n),
+    .scan_en              (scan_en),
     .rx_link_open         (rx_core_open),
     .fifo_valid           (pixel_valid),
     .fifo_ready           (pixel_ready),
@@ -674,6 +676,7 @@ module cpr #(
   ) u_spectrum_readout (
     .clk             (clk_core),
     .rst_n           (rst_core_south_east_n),
+    .scan_en         (scan_en),
     .clear_start     (clear_start),
     .clear_done      (clear_done),
     .readout_start   (readout_start),
@@ -697,6 +700,7 @@ module cpr #(
   output_arbiter u_output_arbiter (
     .clk           (clk_core),
     .rst_n         (rst_core_south_east_n),
+    .scan_en       (scan_en),
     .event_valid   (event_valid),
     .event_ready   (event_ready),
     .event_word    (event_word),

@@ -3,6 +3,7 @@ module frame_control #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // pixel buffer read side
   input  logic                   rx_link_open,
@@ -127,6 +128,16 @@ module frame_control #(
   logic [31:0]     cluster_count;
   logic [31:0]     reject_count;
   logic [15:0]     readout_count;
+
+  // bank clocks
+  logic            commit_load;
+  logic            commit_clock;
+  logic            readout_take_clock;
+  logic            readout_count_clock;
+  logic            mailbox_result_load;
+  logic            mailbox_result_clock;
+  logic            count_load;
+  logic            count_clock;
 
   // trigger edge
   // both flops leave reset at 1, so a trigger held high through a core reset
@@ -258,11 +269,22 @@ module frame_control #(
   // of the next first beat and no intake path reaches the trigger logic.
   assign commit_take = trigger & commit_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open in reset too, since the defaults are not zero and a reset held from
+  // time zero gives the simulator no falling edge
+  assign commit_load = commit_take | ~rst_n;
+
+  clock_gate u_commit_gate (
+    .clk_in      (clk),
+    .enable      (commit_load),
+    .test_enable (scan_en),
+    .clk_out     (commit_clock)
+  );
+
+  always_ff @(posedge commit_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_settings <= SETTINGS_RESET;
       commit_frame <= '0;
-    end else if (commit_take) begin
+    end else begin
       active_settings <= pending_settings;
       commit_frame <= frame_number;
     end
@@ -278,17 +300,12 @@ module frame_control #(
       readout_state <= READOUT_IDLE;
       readout_delay <= '0;
       readout_start <= 1'b0;
-      readout_number <= '0;
-      readout_frame <= '0;
-      readout_count <= '0;
     end else begin
       readout_start <= 1'b0;
       case (readout_state)
         READOUT_IDLE: begin
           if (readout_take) begin
             readout_state <= READOUT_MARKER;
-            readout_number <= readout_count;
-            readout_frame <= frame_number;
           end
         end
         READOUT_MARKER: begin
@@ -312,13 +329,45 @@ module frame_control #(
         READOUT_RUN: begin
           if (readout_done) begin
             readout_state <= READOUT_IDLE;
-            readout_count <= readout_count + 16'd1;
           end
         end
         default: begin
           readout_state <= READOUT_IDLE;
         end
       endcase
+    end
+  end
+
+  // readout number and frame at a take
+  clock_gate u_readout_take_gate (
+    .clk_in      (clk),
+    .enable      (readout_take),
+    .test_enable (scan_en),
+    .clk_out     (readout_take_clock)
+  );
+
+  always_ff @(posedge readout_take_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_number <= '0;
+      readout_frame <= '0;
+    end else begin
+      readout_number <= readout_count;
+      readout_frame <= frame_number;
+    end
+  end
+
+  clock_gate u_readout_count_gate (
+    .clk_in      (clk),
+    .enable      (readout_complete),
+    .test_enable (scan_en),
+    .clk_out     (readout_count_clock)
+  );
+
+  always_ff @(posedge readout_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_count <= '0;
+    end else begin
+      readout_count <= readout_count + 16'd1;
     end
   end
 
@@ -335,7 +384,6 @@ module frame_control #(
       mailbox_pixel <= '0;
       mailbox_write_data <= '0;
       cal_complete <= 1'b0;
-      cal_complete_data <= '0;
     end else begin
       cal_complete <= mailbox_valid & mailbox_done;
       if (cal_take) begin
@@ -345,8 +393,25 @@ module frame_control #(
         mailbox_write_data <= cal_pending_data;
       end else if (mailbox_valid && mailbox_done) begin
         mailbox_valid <= 1'b0;
-        cal_complete_data <= mailbox_read_data;
       end
+    end
+  end
+
+  // cal_take needs mailbox_valid low, so it never meets a result
+  assign mailbox_result_load = mailbox_valid & mailbox_done;
+
+  clock_gate u_mailbox_result_gate (
+    .clk_in      (clk),
+    .enable      (mailbox_result_load),
+    .test_enable (scan_en),
+    .clk_out     (mailbox_result_clock)
+  );
+
+  always_ff @(posedge mailbox_result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_complete_data <= '0;
+    end else begin
+      cal_complete_data <= mailbox_read_data;
     end
   end
 
@@ -356,18 +421,34 @@ module frame_control #(
       accepted_sample <= '0;
       rejected_sample <= '0;
       dropped_beats <= '0;
-      cluster_count <= '0;
-      reject_count <= '0;
     end else begin
       accepted_sample <= accepted_count;
       rejected_sample <= rejected_count;
-      cluster_count <= cluster_count + 32'(accepted_sample);
-      reject_count <= reject_count + 32'(rejected_sample);
       // saturates at 0xFFFF, so that a long run of dropped beats never reads as a small count;
       // the beat is dropped all the same (fifo_ready)
       if (drop_beat && dropped_beats != 16'hFFFF) begin
         dropped_beats <= dropped_beats + 16'd1;
       end
+    end
+  end
+
+  // a zero sample leaves its count unchanged
+  assign count_load = (|accepted_sample) | (|rejected_sample);
+
+  clock_gate u_count_gate (
+    .clk_in      (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .clk_out     (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cluster_count <= '0;
+      reject_count <= '0;
+    end else begin
+      cluster_count <= cluster_count + 32'(accepted_sample);
+      reject_count <= reject_count + 32'(rejected_sample);
     end
   end
 

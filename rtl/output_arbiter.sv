@@ -1,6 +1,7 @@
 module output_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_valid,
   output logic        event_ready,
   input  logic [63:0] event_word,
@@ -22,6 +23,10 @@ module output_arbiter (
   logic send_readout;
   logic event_leaves;
   logic readout_leaves;
+  logic event_load;
+  logic event_clock;
+  logic readout_load;
+  logic readout_clock;
 
   // events first, but a waiting readout word goes after three events
   assign send_readout = readout_held & (~event_held | (event_run == EVENT_RUN_MAX));
@@ -35,27 +40,51 @@ module output_arbiter (
   assign event_ready = ~event_held | event_leaves;
   assign readout_ready = ~readout_held | readout_leaves;
 
+  assign event_load = event_ready & event_valid;
+  assign readout_load = readout_ready & readout_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_held <= 1'b0;
-      event_slot <= '0;
-    end else if (event_ready) begin
-      event_held <= event_valid;
-      if (event_valid) begin
-        event_slot <= event_word;
+      readout_held <= 1'b0;
+    end else begin
+      if (event_ready) begin
+        event_held <= event_valid;
+      end
+      if (readout_ready) begin
+        readout_held <= readout_valid;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // slots
+  clock_gate u_event_gate (
+    .clk_in      (clk),
+    .enable      (event_load),
+    .test_enable (scan_en),
+    .clk_out     (event_clock)
+  );
+
+  always_ff @(posedge event_clock or negedge rst_n) begin
     if (!rst_n) begin
-      readout_held <= 1'b0;
+      event_slot <= '0;
+    end else begin
+      event_slot <= event_word;
+    end
+  end
+
+  clock_gate u_readout_gate (
+    .clk_in      (clk),
+    .enable      (readout_load),
+    .test_enable (scan_en),
+    .clk_out     (readout_clock)
+  );
+
+  always_ff @(posedge readout_clock or negedge rst_n) begin
+    if (!rst_n) begin
       readout_slot <= '0;
-    end else if (readout_ready) begin
-      readout_held <= readout_valid;
-      if (readout_valid) begin
-        readout_slot <= readout_word;
-      end
+    end else begin
+      readout_slot <= readout_word;
     end
   end
 

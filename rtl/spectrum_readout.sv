@@ -3,6 +3,7 @@ module spectrum_readout #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    clear_start,
   output logic                    clear_done,
   input  logic                    readout_start,
@@ -46,6 +47,8 @@ module spectrum_readout #(
   logic [BUFFER_ROWS-1:0][BANKS-1:0] row_mask;
   logic [BUFFER_ROWS-1:0][BANKS-1:0][31:0] row_count;
   logic [BUFFER_ROWS-1:0][8:0] row_address;
+  logic [BUFFER_ROWS-1:0] row_load;
+  logic [BUFFER_ROWS-1:0] row_clock;
 
   // serializer
   logic [BANKS-1:0] head_mask;
@@ -66,17 +69,35 @@ module spectrum_readout #(
   logic [63:0] bin_word;
   logic [63:0] trailer_word;
 
+  // unit clock
+  logic unit_active;
+  logic unit_clock;
+
   assign clear_begin = clear_start & ~clear_done & ~clearing & ~readout_busy;
   assign readout_begin = readout_start & clear_done & ~readout_busy;
   assign issue_finished = issue_count[9];
   assign returned = &scan_data_valid;
+
+  // open from a start request to the cycle after done, when done falls,
+  // and while scans or returns are in flight; open in reset too, because
+  // issue_count and crc do not reset to zero and a reset held from time zero
+  // gives the simulator no falling edge
+  assign unit_active = clear_start | clearing | readout_start | readout_busy | readout_done
+                     | scan_issued | returned | ~rst_n;
+
+  clock_gate u_readout_gate (
+    .clk_in      (clk),
+    .enable      (unit_active),
+    .test_enable (scan_en),
+    .clk_out     (unit_clock)
+  );
 
   // one address a cycle while clearing, and only with a free row while reading
   assign issue = ~issue_finished & (clearing | (readout_busy & (committed < 2'(BUFFER_ROWS))));
 
   assign clear_end = clearing & issue_finished & ~scan_issued & (outstanding == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b0;
       clear_done <= 1'b0;
@@ -88,7 +109,7 @@ module spectrum_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       issue_count <= 10'd512;
     end else if (clear_begin | readout_begin) begin
@@ -98,7 +119,7 @@ module spectrum_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       scan_issued <= 1'b0;
       scan_address <= '0;
@@ -112,7 +133,7 @@ module spectrum_readout #(
 
   assign scan_valid = {BANKS{scan_issued}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
@@ -130,7 +151,7 @@ module spectrum_readout #(
   assign return_store = readout_busy & returned & (|return_mask);
   assign return_release = readout_busy & returned & ~(|return_mask);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       return_address <= '0;
     end else if (readout_begin) begin
@@ -141,7 +162,7 @@ module spectrum_readout #(
   end
 
   // a row is committed from its scan until its last word has been loaded
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       committed <= '0;
     end else begin
@@ -149,7 +170,7 @@ module spectrum_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_row <= 1'b0;
       read_row <= 1'b0;
@@ -167,19 +188,30 @@ module spectrum_readout #(
     end
   end
 
-  // counts and addresses are plain storage qualified by the masks, so they
-  // need no reset; the rows load through enables, since this unit has no
-  // scan enable for a clock gate
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < BUFFER_ROWS; r++) begin
-      if (readout_busy & returned & (write_row == 1'(r))) begin
-        row_count[r] <= scan_data;
-        row_address[r] <= return_address;
-      end
+  // row storage, one gate per row
+  for (genvar r = 0; r < BUFFER_ROWS; r++) begin : g_row
+    assign row_load[r] = readout_busy & returned & (write_row == 1'(r));
+
+    clock_gate u_row_gate (
+      .clk_in      (clk),
+      .enable      (row_load[r]),
+      .test_enable (scan_en),
+      .clk_out     (row_clock[r])
+    );
+
+    logic [BANKS-1:0][31:0] count;
+    logic [8:0] address;
+
+    always_ff @(posedge row_clock[r]) begin
+      count <= scan_data;
+      address <= return_address;
     end
+
+    assign row_count[r] = count;
+    assign row_address[r] = address;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       row_mask <= '0;
     end else begin
@@ -223,7 +255,7 @@ module spectrum_readout #(
   assign load_trailer = readout_busy & ~trailer_loaded & ~word_valid & issue_finished & (committed == 2'd0);
   assign word_accept = word_valid & word_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word <= '0;
@@ -244,7 +276,7 @@ module spectrum_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
     end else if (readout_begin) begin
@@ -261,7 +293,7 @@ module spectrum_readout #(
     .next_crc (crc_next)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       crc <= '1;
     end else if (readout_begin) begin
@@ -272,7 +304,7 @@ module spectrum_readout #(
   end
 
   // busy from start to done
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       readout_busy <= 1'b0;
       readout_done <= 1'b0;
