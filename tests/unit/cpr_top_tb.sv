@@ -1,0 +1,649 @@
+`timescale 1ns / 1ps
+
+module cpr_top_tb;
+  import cpr_model_pkg::*;
+
+  // clocks
+  logic core_clk = 0;
+  logic rx_clk = 0;
+  logic out_clk = 0;
+  logic apb_clk = 0;
+  logic scan_clk = 0;
+
+  initial forever #4.0 core_clk = ~core_clk;
+  initial begin
+    #1.3;
+    forever #5.0 rx_clk = ~rx_clk;
+  end
+  initial begin
+    #2.7;
+    forever #6.25 out_clk = ~out_clk;
+  end
+  // a stretched low phase moves apb_clk against core_clk, as an independent source may
+  real apb_stretch = 0.0;
+  initial begin
+    #0.9;
+    forever begin
+      #10.0 apb_clk = 1;
+      #10.0 apb_clk = 0;
+      if (apb_stretch > 0.0) begin
+        #(apb_stretch);
+        apb_stretch = 0.0;
+      end
+    end
+  end
+  initial begin
+    #3.1;
+    forever #20.0 scan_clk = ~scan_clk;
+  end
+
+  // ports
+  logic core_rst_n = 0;
+  logic rx_rst_n = 0;
+  logic out_rst_n = 0;
+  logic apb_rst_n = 0;
+  logic [127:0] px_data = '0;
+  logic px_sof = 0;
+  logic px_valid = 0;
+  logic px_ready;
+  logic [63:0] evt_data;
+  logic evt_valid;
+  logic evt_ready = 1;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic frame_trigger = 0;
+  logic [15:0] scan_out;
+
+  cpr dut (
+    .core_clk      (core_clk),
+    .rx_clk        (rx_clk),
+    .out_clk       (out_clk),
+    .apb_clk       (apb_clk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .rx_rst_n      (rx_rst_n),
+    .out_rst_n     (out_rst_n),
+    .apb_rst_n     (apb_rst_n),
+    .px_data       (px_data),
+    .px_sof        (px_sof),
+    .px_valid      (px_valid),
+    .px_ready      (px_ready),
+    .evt_data      (evt_data),
+    .evt_valid     (evt_valid),
+    .evt_ready     (evt_ready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .frame_trigger (frame_trigger),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out)
+  );
+
+  // registers
+  localparam logic [11:0] COMMAND = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] SEED_THRESHOLD = 12'h010;
+  localparam logic [11:0] FRAME_COUNT = 12'h020;
+  localparam logic [11:0] COMMIT_FRAME = 12'h024;
+  localparam logic [11:0] DROPPED_BEATS = 12'h028;
+  localparam logic [11:0] CLUSTER_COUNT = 12'h02C;
+  localparam logic [11:0] REJECT_COUNT = 12'h030;
+  localparam logic [11:0] READOUT_COUNT = 12'h034;
+  localparam logic [11:0] CAL_PIXEL = 12'h040;
+  localparam logic [11:0] CAL_WRITE_DATA = 12'h044;
+  localparam logic [11:0] CAL_COMMAND = 12'h048;
+
+  localparam int LINK_UP = 0;
+  localparam int MIRROR_VALID = 1;
+  localparam int COMMIT_PENDING = 2;
+  localparam int READOUT_PENDING = 3;
+  localparam int CAL_BUSY = 4;
+  localparam int CLEAR_DONE = 6;
+  localparam int LINK_LOST = 7;
+
+  localparam logic [11:0] MIRROR_ADDRESS[6] = '{FRAME_COUNT, COMMIT_FRAME, DROPPED_BEATS,
+                                                 CLUSTER_COUNT, REJECT_COUNT, READOUT_COUNT};
+  localparam string MIRROR_NAME[6] = '{"FRAME_COUNT", "COMMIT_FRAME", "DROPPED_BEATS",
+                                       "CLUSTER_COUNT", "REJECT_COUNT", "READOUT_COUNT"};
+
+  // a status word is trusted only this long before the trailer reaches the port, which covers the
+  // event buffer's crossing against the acknowledge's crossing into the apb domain
+  localparam realtime TRAILER_MARGIN = 200.0;
+
+  cpr_model model = new();
+
+  // checks, counted per case
+  string case_name;
+  int case_checks;
+  int case_failures;
+  int cases_passed = 0;
+  int cases_failed = 0;
+
+  function automatic void check(bit condition, string what);
+    case_checks++;
+    if (!condition) begin
+      case_failures++;
+      if (case_failures <= 20) $display("FAIL %0.1f ns: %s: %s", $realtime, case_name, what);
+    end
+  endfunction
+
+  function automatic void begin_case(string name);
+    case_name = name;
+    case_checks = 0;
+    case_failures = 0;
+    $display("INFO case %s starts at %0.1f ns", name, $realtime);
+  endfunction
+
+  function automatic void end_case();
+    if (case_failures == 0) begin
+      cases_passed++;
+      $display("case %s: pass, %0d checks", case_name, case_checks);
+    end else begin
+      cases_failed++;
+      $display("FAIL case %s: %0d of %0d checks failed", case_name, case_failures, case_checks);
+    end
+  endfunction
+
+  // apb requester. Inputs change 1 ns after an edge and outputs are sampled at the falling edge,
+  // so no sample races the clock mux in front of the block's flip-flops
+  realtime apb_last_end = -1.0;
+  realtime apb_end_time;
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    int waits = 0;
+    if ($realtime != apb_last_end) begin
+      @(posedge apb_clk);
+      #1.0;
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge apb_clk);
+    #1.0;
+    apb_penable = 1;
+    @(negedge apb_clk);
+    while (!apb_pready && waits < 5000) begin
+      waits++;
+      @(negedge apb_clk);
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr || !apb_pready;
+    @(posedge apb_clk);
+    #1.0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_last_end = $realtime;
+    apb_end_time = $realtime;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, string what);
+    logic [31:0] ignored;
+    bit error;
+    apb_access(1, address, data, ignored, error);
+    check(!error, $sformatf("%s: write of %08h to %03h refused", what, data, address));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(0, address, 0, data, error);
+    if (error) check(0, $sformatf("read of %03h refused", address));
+  endtask
+
+  task automatic wait_status(int index, bit value, string what, int limit = 2000);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      polls++;
+    end while (status[index] != value && polls < limit);
+    check(status[index] == value, $sformatf("%s: STATUS bit %0d never became %0d", what, index,
+                                            value));
+  endtask
+
+  // pixel stream, modelled as the core reads it
+  typedef struct {
+    logic [127:0] data;
+    bit sof;
+  } beat_t;
+
+  beat_t beat_queue[$];
+  logic ready_seen = 0;
+
+  always @(negedge rx_clk) ready_seen = px_ready;
+
+  always @(posedge rx_clk) begin
+    if (px_valid && ready_seen) begin
+      beat_t taken;
+      taken = beat_queue.pop_front();
+      model.beat(taken.data, taken.sof);
+    end
+    #1.0;
+    if (beat_queue.size() > 0) begin
+      px_valid = 1;
+      px_data = beat_queue[0].data;
+      px_sof = beat_queue[0].sof;
+    end else begin
+      px_valid = 0;
+      px_sof = 0;
+    end
+  end
+
+  task automatic send_frame(cpr_frame frame);
+    for (int b = 0; b < BEATS; b++) begin
+      beat_t next;
+      next.data = frame.beat(b);
+      next.sof = b == 0;
+      beat_queue.push_back(next);
+    end
+  endtask
+
+  task automatic send_beat(logic [127:0] data, bit sof);
+    beat_t next;
+    next.data = data;
+    next.sof = sof;
+    beat_queue.push_back(next);
+  endtask
+
+  task automatic wait_rx_done();
+    int cycles = 0;
+    while (beat_queue.size() > 0 && cycles < 100000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    check(beat_queue.size() == 0, "pixel stream stalled");
+    repeat (100) @(posedge core_clk);
+  endtask
+
+  // event stream: events against the model, readout words kept with their arrival time
+  logic [63:0] readout_words[$];
+  realtime header_time = 0;
+  realtime trailer_time = 0;
+  int trailers_seen = 0;
+  int unexpected_events = 0;
+  int wrong_events = 0;
+  int events_matched = 0;
+
+  always @(negedge out_clk) begin
+    if (evt_valid && evt_ready) begin
+      if (evt_data[63:62] == 2'b01) begin
+        if (model.events.size() == 0) begin
+          unexpected_events++;
+          $display("FAIL %0.1f ns: event %016h with no event expected", $realtime, evt_data);
+        end else begin
+          event_t expected;
+          expected = model.events.pop_front();
+          if (expected.word == evt_data) events_matched++;
+          else begin
+            wrong_events++;
+            $display("FAIL %0.1f ns: event %016h, expected %016h", $realtime, evt_data,
+                     expected.word);
+          end
+        end
+      end else begin
+        readout_words.push_back(evt_data);
+        if (evt_data[61:60] == 2'b00) header_time = $realtime;
+        if (evt_data[61:60] == 2'b10) begin
+          trailer_time = $realtime;
+          trailers_seen++;
+        end
+      end
+    end
+  end
+
+  task automatic wait_events();
+    int cycles = 0;
+    while (model.events.size() > 0 && cycles < 20000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    repeat (50) @(posedge core_clk);
+    check(model.events.size() == 0, $sformatf("%0d events never left", model.events.size()));
+    check(unexpected_events == 0 && wrong_events == 0,
+          $sformatf("%0d unexpected and %0d wrong events", unexpected_events, wrong_events));
+    model.events.delete();
+    unexpected_events = 0;
+    wrong_events = 0;
+  endtask
+
+  task automatic trigger();
+    @(posedge core_clk);
+    #1.0;
+    frame_trigger = 1;
+    repeat (3) @(posedge core_clk);
+    #1.0;
+    frame_trigger = 0;
+    @(posedge core_clk);
+  endtask
+
+  // every domain reset together, then the link, the mirror and the bin clear
+  task automatic start_up();
+    #300.0;
+    core_rst_n = 1;
+    rx_rst_n = 1;
+    out_rst_n = 1;
+    apb_rst_n = 1;
+    wait_status(LINK_UP, 1, "start-up");
+    wait_status(MIRROR_VALID, 1, "start-up");
+    wait_status(CLEAR_DONE, 1, "start-up");
+  endtask
+
+  // calibration with pedestal 0 and gain 1, so a pixel's energy is its sample
+  task automatic calibrate(int pixels[$]);
+    foreach (pixels[i]) begin
+      if (model.written[pixels[i]]) continue;
+      apb_write(CAL_PIXEL, pixels[i], "calibration");
+      apb_write(CAL_WRITE_DATA, {16'd256, 16'd0}, "calibration");
+      apb_write(CAL_COMMAND, 32'd1, "calibration");
+      model.write_calibration(pixels[i], 0, 256);
+      wait_status(CAL_BUSY, 0, "calibration write");
+    end
+  endtask
+
+  // photon of four pixels, seed at (row, column); a low-gain corner makes it a rejected seed
+  function automatic void photon(cpr_frame frame, int row, int column, int seed,
+                                 bit rejected = 0);
+    frame.set(row, column, seed);
+    frame.set(row, column + 1, seed / 3);
+    frame.set(row + 1, column, seed / 4);
+    frame.set(row + 1, column + 1, seed / 5, rejected ? 1 : 0);
+  endfunction
+
+  function automatic void photon_pixels(int row, int column, ref int pixels[$]);
+    for (int k = 0; k < 4; k++) pixels.push_back(64 * (row + k / 2) + column + k % 2);
+  endfunction
+
+  // one photon in each region, the seed energy stepping by region
+  cpr_frame frame_a = new();
+  cpr_frame frame_b = new();
+
+  task automatic build_frames();
+    int pixels[$];
+    for (int region = 0; region < REGIONS; region++) begin
+      int row = 16 * (region / 4) + 5;
+      int column = 16 * (region % 4) + 6;
+      photon_pixels(row, column, pixels);
+      photon_pixels(row + 5, column + 3, pixels);
+      photon(frame_a, row, column, 300 + 37 * region);
+      photon(frame_b, row + 5, column + 3, 900 - 23 * region, region == 7);
+      photon(frame_b, row, column, 450 + 11 * region);
+    end
+    calibrate(pixels);
+  endtask
+
+  // mirror against the model, once refreshed
+  task automatic check_mirror(string where, int readouts);
+    logic [31:0] value;
+    logic [31:0] expected[6];
+    expected = '{model.frame_number & 16'hFFFF, model.commit_frame & 16'hFFFF,
+                 32'(model.dropped_beats), 32'(model.cluster_count), 32'(model.reject_count),
+                 readouts & 16'hFFFF};
+    repeat (20) @(posedge apb_clk);
+    foreach (MIRROR_ADDRESS[i]) begin
+      apb_read(MIRROR_ADDRESS[i], value);
+      check(value == expected[i], $sformatf("%s: %s reads %0d, expected %0d", where,
+                                            MIRROR_NAME[i], value, expected[i]));
+    end
+  endtask
+
+  // readout with STATUS and READOUT_COUNT polled until the trailer has left and the request cleared
+  task automatic readout(int number, int completed_before, string what);
+    logic [63:0] expected_words[$];
+    logic [31:0] status;
+    logic [31:0] count;
+    realtime status_time[$];
+    bit status_pending[$];
+    realtime count_time[$];
+    int count_value[$];
+    int trailers = trailers_seen;
+    int polls = 0;
+    int early = 0;
+    int counted_early = 0;
+    int during = 0;
+    realtime cleared_time = 0;
+
+    readout_words.delete();
+    apb_write(COMMAND, 32'd2, {what, ": READOUT"});
+    apb_read(STATUS, status);
+    check(status[READOUT_PENDING], {what, ": READOUT_PENDING is 0 right after the request"});
+    repeat (10) @(posedge core_clk);
+    trigger();
+    cpr_model_pkg::readout_words(number, model.frame_number, model.total, expected_words);
+    spectra::clear(model.total);
+
+    while ((trailers_seen == trailers || cleared_time == 0) && polls < 3000) begin
+      apb_read(STATUS, status);
+      status_time.push_back(apb_end_time);
+      status_pending.push_back(status[READOUT_PENDING]);
+      if (!status[READOUT_PENDING] && cleared_time == 0) cleared_time = apb_end_time;
+      apb_read(READOUT_COUNT, count);
+      count_time.push_back(apb_end_time);
+      count_value.push_back(count);
+      polls++;
+    end
+    check(trailers_seen == trailers + 1, $sformatf("%s: %0d trailers", what,
+                                                   trailers_seen - trailers));
+    check(cleared_time != 0, {what, ": READOUT_PENDING never cleared"});
+
+    // nothing may show the readout as done while its words are still to come
+    foreach (status_time[i])
+      if (status_time[i] < trailer_time - TRAILER_MARGIN) begin
+        during++;
+        if (!status_pending[i]) early++;
+      end
+    foreach (count_time[i])
+      if (count_time[i] < trailer_time - TRAILER_MARGIN && count_value[i] != completed_before)
+        counted_early++;
+    $display("INFO %s: header at %0.1f ns, trailer at %0.1f ns, READOUT_PENDING cleared at %0.1f ns",
+             what, header_time, trailer_time, cleared_time);
+    check(during >= 10, $sformatf("%s: only %0d STATUS reads while the readout ran", what, during));
+    check(early == 0, $sformatf("%s: READOUT_PENDING read 0 in %0d of %0d reads before the trailer",
+                                what, early, during));
+    check(counted_early == 0, $sformatf("%s: READOUT_COUNT moved in %0d reads before the trailer",
+                                        what, counted_early));
+    check(cleared_time >= trailer_time - TRAILER_MARGIN,
+          $sformatf("%s: READOUT_PENDING cleared %0.1f ns before the trailer", what,
+                    trailer_time - cleared_time));
+
+    // the readout itself, word for word
+    check(readout_words.size() == expected_words.size(),
+          $sformatf("%s: %0d words, expected %0d", what, readout_words.size(),
+                    expected_words.size()));
+    foreach (expected_words[i]) begin
+      if (i >= readout_words.size()) break;
+      check(readout_words[i] == expected_words[i],
+            $sformatf("%s: word %0d is %016h, expected %016h", what, i, readout_words[i],
+                      expected_words[i]));
+    end
+    repeat (20) @(posedge apb_clk);
+    apb_read(READOUT_COUNT, count);
+    check(count == completed_before + 1, $sformatf("%s: READOUT_COUNT %0d after the trailer", what,
+                                                   count));
+  endtask
+
+  // P2: two readouts back to back, then a third with counts, each complete and in order
+  task automatic case_readouts_back_to_back();
+    begin_case("readouts_back_to_back");
+    send_frame(frame_a);
+    wait_rx_done();
+    wait_events();
+    readout(0, 0, "readout 0, frame A");
+    readout(1, 1, "readout 1, right behind readout 0");
+    send_frame(frame_b);
+    wait_rx_done();
+    wait_events();
+    readout(2, 2, "readout 2, frame B");
+    end_case();
+  endtask
+
+  // every mirror register moved off its reset value
+  task automatic mirror_traffic(cpr_frame frame, int readouts, string what);
+    for (int k = 0; k < 3; k++) send_beat(frame.beat(k), 0);
+    send_frame(frame);
+    wait_rx_done();
+    wait_events();
+    apb_write(SEED_THRESHOLD, 32'd200, "settings");
+    apb_write(COMMAND, 32'd1, "COMMIT");
+    repeat (10) @(posedge core_clk);
+    trigger();
+    model.apply_settings('{16'd200, 16'h0400, 20'd0, 4'd4});
+    wait_status(COMMIT_PENDING, 0, "commit");
+    send_frame(frame);
+    wait_rx_done();
+    wait_events();
+    readout(readouts, readouts, what);
+  endtask
+
+  // P2: after a core reset alone the mirror reads its reset values until the first refresh,
+  // then the core's reset values, then it follows the core again
+  task automatic case_mirror_core_reset();
+    logic [31:0] status;
+    logic [31:0] second;
+    logic [31:0] value[6];
+    int windows = 0;
+    bit released = 0;
+    realtime fall;
+    begin_case("mirror_core_reset");
+
+    mirror_traffic(frame_b, 3, "readout before the core reset");
+    check_mirror("before the core reset", 4);
+    foreach (MIRROR_ADDRESS[i]) begin
+      apb_read(MIRROR_ADDRESS[i], value[i]);
+      check(value[i] != 0, $sformatf("%s is still 0 before the core reset", MIRROR_NAME[i]));
+    end
+
+    // the reset, with the mirror read while the link is down
+    @(posedge core_clk);
+    #1.0;
+    fall = $realtime;
+    core_rst_n = 0;
+    model.core_reset();
+    fork
+      begin
+        #1500.0;
+        core_rst_n = 1;
+        released = 1;
+      end
+      begin
+        bit seen_invalid = 0;
+        while ($realtime - fall < 6000.0) begin
+          apb_read(STATUS, status);
+          if (status[MIRROR_VALID] && seen_invalid) break;
+          if (!status[MIRROR_VALID]) begin
+            seen_invalid = 1;
+            foreach (MIRROR_ADDRESS[i]) apb_read(MIRROR_ADDRESS[i], value[i]);
+            apb_read(STATUS, second);
+
+            // no refresh in between, since only a refresh sets MIRROR_VALID
+            if (!second[MIRROR_VALID]) begin
+              windows++;
+              foreach (MIRROR_ADDRESS[i])
+                check(value[i] == 0, $sformatf("%s reads %0d with MIRROR_VALID 0", MIRROR_NAME[i],
+                                               value[i]));
+              check(!second[CLEAR_DONE], "CLEAR_DONE reads 1 with MIRROR_VALID 0");
+            end
+          end
+        end
+        check(seen_invalid, "MIRROR_VALID never fell after the core reset");
+      end
+    join
+    $display("INFO mirror read %0d times with MIRROR_VALID 0 after the core reset", windows);
+    check(windows >= 2, $sformatf("mirror read only %0d times with MIRROR_VALID 0", windows));
+
+    // first refresh: the core's own reset values
+    wait_status(LINK_UP, 1, "link after the core reset");
+    wait_status(MIRROR_VALID, 1, "mirror after the core reset");
+    foreach (MIRROR_ADDRESS[i]) begin
+      apb_read(MIRROR_ADDRESS[i], value[i]);
+      check(value[i] == 0, $sformatf("%s reads %0d after the first refresh", MIRROR_NAME[i],
+                                     value[i]));
+    end
+    wait_status(CLEAR_DONE, 1, "bin clear after the core reset");
+    apb_read(STATUS, status);
+    check(status[LINK_LOST], "LINK_LOST is 0 after the core reset");
+    apb_write(COMMAND, 32'd4, "CLEAR_LINK_LOST");
+
+    // then it follows the core
+    mirror_traffic(frame_a, 0, "readout after the core reset");
+    check_mirror("after the core reset", 1);
+    end_case();
+  endtask
+
+  // after an apb reset alone, no mirror read may give a value from before the reset
+  task automatic case_mirror_apb_reset();
+    logic [31:0] value;
+    logic [31:0] status;
+    cpr_frame blank = new();
+    begin_case("mirror_apb_reset");
+    for (int round = 0; round < 8; round++) begin
+      int stale = model.frame_number & 16'hFFFF;
+      int zeros = 0;
+      int fresh = 0;
+      repeat (20) @(posedge apb_clk);
+      apb_read(FRAME_COUNT, value);
+      check(value == stale, $sformatf("round %0d: FRAME_COUNT %0d before the apb reset, expected %0d",
+                                      round, value, stale));
+
+      // first beats read while the apb domain is in reset; the offsets move the fall across the
+      // refresh handshake and the link's release across core_clk
+      apb_stretch = 1.1 * round;
+      repeat (1 + round) @(posedge apb_clk);
+      #1.0;
+      apb_rst_n = 0;
+      #100.0;
+      for (int k = 0; k <= round % 3; k++) send_beat(blank.beat(0), 1);
+      #200.0;
+      apb_rst_n = 1;
+      check(model.frame_number != stale, "bench: no first beat read during the apb reset");
+
+      // back-to-back reads from the release until the mirror has settled
+      for (int k = 0; k < 60; k++) begin
+        apb_read(FRAME_COUNT, value);
+        if (value == 0) zeros++;
+        else if (value == (model.frame_number & 16'hFFFF)) fresh++;
+        else check(0, $sformatf("round %0d: FRAME_COUNT reads %0d after the apb reset, expected 0 or %0d",
+                                round, value, model.frame_number & 16'hFFFF));
+      end
+      check(fresh > 0, $sformatf("round %0d: FRAME_COUNT never refreshed", round));
+      wait_status(LINK_UP, 1, "link after the apb reset");
+    end
+    send_frame(blank);
+    wait_rx_done();
+    apb_read(STATUS, status);
+    check(status[MIRROR_VALID], "MIRROR_VALID is 0 at the end");
+    end_case();
+  endtask
+
+  initial begin
+    start_up();
+    build_frames();
+    case_readouts_back_to_back();
+    case_mirror_core_reset();
+    case_mirror_apb_reset();
+    $display("%0d passed, %0d failed", cases_passed, cases_failed);
+    if (cases_failed != 0) $fatal(1, "cpr_top_tb: %0d cases failed", cases_failed);
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("FAIL watchdog: run still going after 2 ms");
+    $fatal(1, "cpr_top_tb: watchdog");
+  end
+
+endmodule
