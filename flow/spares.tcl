@@ -13,7 +13,7 @@ namespace eval spares {
   set island_rows 3
 
   set island_cells {
-    flop_0 sg13g2_sdfrbp_1 flop_1 sg13g2_sdfrbp_1
+    cgate_0 sg13g2_slgcp_1 flop_0 sg13g2_sdfrbp_1 flop_1 sg13g2_sdfrbp_1
     nand4_0 sg13g2_nand4_1 nand4_1 sg13g2_nand4_1 nand4_2 sg13g2_nand4_1 nand4_3 sg13g2_nand4_1
     nor4_0 sg13g2_nor4_1
     nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
@@ -292,15 +292,22 @@ namespace eval spares {
       }
     }
 
-    # every input but the flops' clock and reset on the tie-low; its net is held too, since a
-    # constant net has no fanout limit in timing and gets no buffers
+    # The island's clock gate is on the domain's clock, and its enable and test enable on the
+    # tie-low, so that the flops draw no clock power until a revision moves the enable. Every
+    # other input but the flops' clock and reset is on the tie-low too; that net is held, since a
+    # constant net has no fanout limit in timing and gets no buffers.
+    set gated_clock [odb::dbNet_create $block ${prefix}_clock]
+    $gated_clock setSigType CLOCK
+    [[$block findInst ${prefix}_cgate_0] findITerm GCLK] connect $gated_clock
     foreach {role master_name} $island_cells {
       set inst [$block findInst ${prefix}_$role]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [string match diode_* $role]} continue
         set pin [[$iterm getMTerm] getName]
         if {[string match flop_* $role] && $pin in {CLK RESET_B}} {
-          $iterm connect [expr {$pin eq "CLK" ? $clock : $reset}]
+          $iterm connect [expr {$pin eq "CLK" ? $gated_clock : $reset}]
+        } elseif {[string match cgate_* $role] && $pin eq "CLK"} {
+          $iterm connect $clock
         } else {
           $iterm connect $tie_net
         }
@@ -308,9 +315,10 @@ namespace eval spares {
     }
     $tie_net setDoNotTouch 1
 
-    # dont_touch on the gates alone, since the tree builder stops at a dont_touch flip-flop
+    # dont_touch on the logic gates alone, since the tree builder stops at a dont_touch flip-flop
+    # or clock gate
     foreach {role master_name} $island_cells {
-      if {![string match flop_* $role]} {
+      if {![regexp {^(flop|cgate)_} $role]} {
         [$block findInst ${prefix}_$role] setDoNotTouch 1
       }
     }

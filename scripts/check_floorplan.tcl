@@ -20,7 +20,7 @@ set density_limit 0.90
 set island_range {100 140}
 set spare_reach 170.0
 # one tie-low an island holds all 48 spare inputs; a constant net has no fanout limit in timing
-set tied_inputs 48
+set tied_inputs 50
 set pair_spread 10.0
 set revision_reach 25.0
 set revision_value [format 0x%02X [scan [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "01"}] %x]]
@@ -35,6 +35,7 @@ set sides {
 
 # spare island: kind, master, cells an island, cells needed within reach of every register
 set spare_mix {
+  cgate {sg13g2_slgcp_1 1 1}
   flop {sg13g2_sdfrbp_1 2 2}
   nand4 {sg13g2_nand4_1 4 4}
   nor4 {sg13g2_nor4_1 1 1}
@@ -980,19 +981,36 @@ dict for {number members} $islands {
   dict for {role inst} $members {
     if {[string match tielo_* $role] || [$inst getName] in $used_spares} continue
     set flop [string match flop_* $role]
+    set gate [string match cgate_* $role]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set pin [$iterm getMTerm]
       set pin_name "[$inst getName] [$pin getName]"
       set net [$iterm getNet]
-      if {[$iterm isOutputSignal] || [string match diode_* $role]} {
+      if {$gate && [$iterm isOutputSignal]} {
+        # the island's clock gate clocks its two flops and nothing else
+        set loads [expr {$net eq "NULL" ? {} : [lsort [lmap load [$net getITerms] {
+          if {[$load isOutputSignal]} continue
+          list [[$load getInst] getName]/[[$load getMTerm] getName]}]]}]
+        set wanted [lsort [list spare_${number}_flop_0/CLK spare_${number}_flop_1/CLK]]
+        if {$loads ne $wanted || [llength [$net getBTerms]]} {
+          lappend tie_faults "$pin_name clocks [llength $loads] pins, not the island's two flops"
+        }
+      } elseif {$gate && [$pin getName] eq "CLK"} {
+        set port [expr {$net eq "NULL" ? "" : [clock_port $net]}]
+        if {![dict exists $domains $port]} {
+          lappend tie_faults "$pin_name on [expr {$net eq "NULL" ? "no net" : [$net getName]}], from no clock port"
+        } else {
+          incr on_trees
+        }
+      } elseif {[$iterm isOutputSignal] || [string match diode_* $role]} {
         if {$net ne "NULL" && [loads_of $net] > 0} {
           lappend tie_faults "$pin_name drives [$net getName]"
         }
       } elseif {$flop && [$pin getName] eq "CLK"} {
-        set port [expr {$net eq "NULL" ? "" : [clock_port $net]}]
-        if {![dict exists $domains $port]} {
-          lappend tie_faults "$pin_name on [expr {$net eq "NULL" ? "no net" : [$net getName]}], from no clock port"
+        set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+        if {$driver eq "" || [[$driver getInst] getName] ne "spare_${number}_cgate_0"} {
+          lappend tie_faults "$pin_name on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not the island's clock gate"
         } else {
           incr on_trees
         }
@@ -1013,8 +1031,8 @@ if {$used_found != [llength $used_spares]} {
   lappend tie_faults "[expr {[llength $used_spares] - $used_found}] used spares not in the layout"
 }
 report spare_ties [expr {[dict size $islands] && ![llength $tie_faults]}] \
-  "$tie_nets tie nets, fanout at most $widest ($tied_inputs expected), $on_trees flop clock and reset pins on the\
- clock and reset trees, outputs open; [llength $used_spares] spares used, $used_inputs of their inputs rewired;\
+  "$tie_nets tie nets, fanout at most $widest ($tied_inputs expected), $on_trees clock and reset pins on their\
+ trees (flops through their island's gate), other outputs open; [llength $used_spares] spares used, $used_inputs of their inputs rewired;\
  faults: [llength $tie_faults] [lrange $tie_faults 0 4]"
 
 # spare cells within reach of every register, counted cell by cell from bins of the reach's size
