@@ -10,7 +10,7 @@ include tb/bench.mk
 include tools/equiv.mk
 
 .PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
-  check-topmetal2 scan-shift four-state own-checks views check-views revision-sim signoff ci
+  check-topmetal2 scan-shift four-state own-checks views check-views revision-rehearsal clock-tree-report signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -22,21 +22,21 @@ help:
 	@echo "synth           synthesis"
 	@echo "floorplan       floorplan, macros, pins, power grid"
 	@echo "place           scan replacement and placement"
-	@echo "eco             timing and limit repair on the routed base layout"
-	@echo "base            the base layout (release 1.2), rebuilt and checked by its digest"
-	@echo "revision        metal revision 0x02 of the base, the final layout"
+	@echo "eco             timing and limit repair on the routed layout, run by gds"
+	@echo "gds             the final DEF, netlist and GDS"
 	@echo "early           sign-off's early check on the placed layout"
 	@echo "slack           setup slack per clock on the placed layout"
 	@echo "images          layout picture of the placed block for the documents"
 	@echo "check-floorplan floorplan and scan targets on the placed layout"
 	@echo "equiv           equivalence of the last netlist with the RTL"
 	@echo "check-clocks    insertion, skew and clock slew per clock, corner and mode"
+	@echo "clock-tree-report buffers, gates, levels, wire and power of each clock tree"
 	@echo "reset-report    recovery and removal per reset domain at slow and fast"
 	@echo "worst-paths     three worst setup and hold paths per clock group, after sign-off"
 	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
 	@echo "scan-shift      shift through every scan chain of the final netlist"
 	@echo "four-state      no unknown control output after reset, RTL and final netlist"
-	@echo "revision-sim    every bench run on the revised netlist"
+	@echo "revision-rehearsal metal revision of a scratch copy of the routed layout, timed and simulated"
 	@echo "views           hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
 	@echo "check-views     hand-off views read back and compared with flat timing"
 	@echo "signoff         every sign-off check and the project's own checks"
@@ -76,22 +76,11 @@ images: place
 	  openroad -gui -exit scripts/layout_image.tcl > build/images/cpr_placed.log 2>&1
 	python3 scripts/shrink_png.py build/images/cpr_placed.png doc/images/cpr_placed.png
 
-# The base's placement is judged with the spares free and ID revision 0x01; the revision's
-# final layout, in a second pass, with the spares that the patch used and revision 0x$(REVISION).
-# A final DEF older than the placed one belongs to an earlier layout and is left out.
+# a final DEF older than the placed one belongs to an earlier layout and is left out
 check-floorplan: place
 	final=$(FINAL_RESULTS)/6_final.def; \
 	if [ -z "$$CHECK_FINAL_DEF" ] && [ $$final -nt $(FLOW_RESULTS)/3_place.def ]; then export CHECK_FINAL_DEF=$$final; fi; \
-	status=0; CHECK_REVISION=01 $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl || status=1; \
-	if [ -n "$$CHECK_FINAL_DEF" ]; then \
-	  CHECK_DEF=$$CHECK_FINAL_DEF CHECK_FINAL_DEF= CHECK_ITEMS="spare_islands spare_ties spare_halos revision_pairs" \
-	    CHECK_REVISION=$(REVISION) CHECK_USED_SPARES=$(REVISION_RESULTS)/revision_spares.txt \
-	    $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl || status=1; \
-	fi; exit $$status
-
-# every bench run on the revised netlist, with the cells' own models
-revision-sim: gds
-	bash scripts/revision_sim/run.sh $(FINAL_RESULTS)/6_final.v $(REVISION)
+	CHECK_REVISION=$(REVISION) $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 
 # hand-off views of the routed block. The database is the flow's final one, or that of the folder
 # in VIEWS_DB_DIR (6_final.odb, .def, .v, .gds), in which case the layout flow is not run.
@@ -167,13 +156,18 @@ check-clocks: gds
 	CLOCK_CHECK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) \
 	  $(PNR_EXE) -no_init -exit scripts/check_clocks.tcl
 
+# the clock tree per domain, with the power of its buffers and gates from sign-off's last run
+clock-tree-report: gds
+	CLOCK_TREE_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_TREE_POWER=$(SIGNOFF_OUT)/cpr/power/instances.tsv \
+	  $(PNR_EXE) -no_init -exit scripts/clock_tree_report.tcl > build/clock_tree.txt; \
+	  status=$$?; cat build/clock_tree.txt; ! grep -q '^FAIL' build/clock_tree.txt && exit $$status
+
 reset-report: gds
 	RESET_REPORT_DB=$(FINAL_RESULTS)/6_final.odb RESET_REPORT_OUT=build/reset_report.txt \
 	  RESET_REPORT_SPEF_DIR=$(SIGNOFF_SPEF_DIR) $(PNR_EXE) -no_init -exit scripts/reset_report.tcl
 
 worst-paths: gds
 	WORST_PATHS_DB=$(FINAL_RESULTS)/6_final.odb WORST_PATHS_SPEF_DIR=$(SIGNOFF_OUT)/cpr/parasitics \
-	  WORST_PATHS_THROUGH=$(REVISION_RESULTS)/revision_spares.txt \
 	  WORST_PATHS_OUT=build/worst_paths.txt $(PNR_EXE) -no_init -exit scripts/worst_paths.tcl
 
 check-topmetal2: gds
@@ -185,11 +179,6 @@ scan-shift: gds
 four-state: gds
 	bash scripts/four_state/run.sh rtl
 	bash scripts/four_state/run.sh $(FINAL_RESULTS)/6_final.v
-
-# the revised netlist against the new RTL, with the hints of the new RTL's synthesis
-EQUIV_RESULTS := $(FINAL_RESULTS)
-EQUIV_STAGES := $(PROOF_WORK)/results/1_2_stages
-equiv: gds proof-netlist
 
 own-checks: check-floorplan check-clocks reset-report check-topmetal2 scan-shift four-state equiv
 

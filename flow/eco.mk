@@ -10,7 +10,7 @@ eco: route
 	cmp -s $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb || \
 	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 
-base: eco
+gds: eco
 
 $(FLOW_RESULTS)/eco.settings: stamps-force
 	@$(call settings_stamp,$@,$(ECO_SETTINGS),$(FLOW_RESULTS)/5_4_eco.odb)

@@ -7,17 +7,13 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/cpr/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/cpr/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/cpr/base
+FINAL_RESULTS := $(FLOW_RESULTS)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Synthesis inputs. rtl/ holds the released function; the base layout is built from a copy of
-# it with the metal revision's change taken back, and the new RTL is synthesized only for the
-# revision's proof (flow/revision.mk).
+# synthesis inputs
 SYNTH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-REVISION_DIFF := eco/release_1_3.diff
-BASE_SOURCES := $(CURDIR)/build/base_sources
-SYNTH_RTL := $(addprefix $(BASE_SOURCES)/,$(DESIGN_RTL))
+SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SDC := constraints/cpr_func.sdc
 SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -34,7 +30,7 @@ FLOW_NETLIST_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) -o $(FLOW_NETLIST) -o $(FLOW_NETLIST_SDC)
 
-.PHONY: synth floorplan place cts route base layout-image revision-image spares-image flow-clean
+.PHONY: synth floorplan place cts route gds layout-image spares-image flow-clean
 
 synth: $(FLOW_NETLIST)
 
@@ -51,15 +47,7 @@ endef
 .PHONY: stamps-force
 stamps-force:
 
-# the base's sources, made again on every call; the stamps below read their content only
-.PHONY: base-sources
-base-sources:
-	rm -rf $(BASE_SOURCES).new && mkdir -p $(BASE_SOURCES).new
-	cp -r rtl $(BASE_SOURCES).new/rtl
-	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_SOURCES).new < $(REVISION_DIFF)
-	rm -rf $(BASE_SOURCES) && mv $(BASE_SOURCES).new $(BASE_SOURCES)
-
-$(FLOW_RESULTS)/synth.inputs: stamps-force base-sources
+$(FLOW_RESULTS)/synth.inputs: stamps-force
 	@$(call update_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_TOP) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
 # synthesis of the sources $(4) into the results, reports and logs folders $(1), $(2) and $(3)
@@ -118,10 +106,10 @@ cts: place $(FLOW_RESULTS)/clock_tree.settings
 route: cts $(FLOW_RESULTS)/routing.settings
 	$(FLOW_MAKE) route
 
-# the base's final DEF, netlist and GDS
+# the final DEF, netlist and GDS
 # the flow's GDS merge runs on every call, so the final files are remade only when the routed
 # database is newer than them
-base: route
+gds: route
 	@if [ -s $(FLOW_RESULTS)/6_final.gds ] && [ $(FLOW_RESULTS)/6_final.gds -nt $(FLOW_RESULTS)/5_route.odb ]; then \
 	  echo "final DEF, netlist and GDS are up to date"; \
 	else \
@@ -136,17 +124,6 @@ layout-image: gds
 	  IMAGE_PNG=$(CURDIR)/build/images/cpr_layout.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl > build/images/cpr_layout.log 2>&1
 	python3 scripts/shrink_png.py build/images/cpr_layout.png doc/images/cpr_layout.png
-
-# the metal revision near island 082: its spares and changed nets highlighted, other nets hidden,
-# at 0.1 um a pixel
-revision-image: gds
-	mkdir -p build/images
-	IMAGE_HIDE="Nets/Signal,Nets/Power,Nets/Ground,Nets/Clock,Nets/Reset" IMAGE_HIGHLIGHT="spare_082_*" \
-	  IMAGE_NETS=$(REVISION_RESULTS)/revision_nets.txt IMAGE_AREA="1100 1830 1240 1995" \
-	  IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_PNG=$(CURDIR)/build/images/cpr_revision.png IMAGE_RESOLUTION=0.1 \
-	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl \
-	  > build/images/cpr_revision.log 2>&1
-	python3 scripts/shrink_png.py build/images/cpr_revision.png doc/images/cpr_revision.png
 
 # the spare islands highlighted on the placed layout, without nets
 spares-image: place

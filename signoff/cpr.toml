@@ -1,12 +1,10 @@
 include = "signoff/cpr.limits.toml"
 design = "design.json"
 
-# The released layout is metal revision 0x02 of the routed base (release 1.2); files.synth is
-# the new RTL's netlist, against which the revised netlist is proved.
 [files]
-synth = "build/proof/results/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/cpr/revision/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/cpr/revision/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/cpr/base/1_2_yosys.v"
+def = "build/flow/results/ihp-sg13g2/cpr/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/cpr/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,14 +24,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
-
-# The revision changes connections and wires on Metal1 to Metal3 alone: the base's cells and
-# places, fill, clock tree, pins and outline stay, and so do Metal4 and every layer above it.
-[frozen]
-start = "build/flow/results/ihp-sg13g2/cpr/base/6_final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal4", "Via3", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "metal revision 0x02: DROPPED_BEATS saturates by an all-ones detect of spare gates, and ID bits 0 and 1 move to the other cell of their pairs"
 
 # scan chains are stitched in the layout flow, after the first global placement
 [[inserted]]
