@@ -10,7 +10,8 @@ include tb/bench.mk
 include tools/equiv.mk
 
 .PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
-  check-topmetal2 scan-shift four-state own-checks views check-views revision-rehearsal clock-tree-report signoff ci
+  check-topmetal2 scan-shift four-state own-checks views check-views revision-rehearsal clock-tree-report \
+  power-report gating-report power-point signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -37,6 +38,9 @@ help:
 	@echo "scan-shift      shift through every scan chain of the final netlist"
 	@echo "four-state      no unknown control output after reset, RTL and final netlist"
 	@echo "revision-rehearsal metal revision of a scratch copy of the routed layout, timed and simulated"
+	@echo "power-report    sign-off's power by unit, kind and clock domain"
+	@echo "gating-report   clock gates, their flip-flops and open share in sign-off's activity"
+	@echo "power-point     power at the operating point from an activity run of the final netlist"
 	@echo "views           hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
 	@echo "check-views     hand-off views read back and compared with flat timing"
 	@echo "signoff         every sign-off check and the project's own checks"
@@ -81,6 +85,18 @@ check-floorplan: place
 	final=$(FINAL_RESULTS)/6_final.def; \
 	if [ -z "$$CHECK_FINAL_DEF" ] && [ $$final -nt $(FLOW_RESULTS)/3_place.def ]; then export CHECK_FINAL_DEF=$$final; fi; \
 	CHECK_REVISION=$(REVISION) $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+
+# power of the last sign-off run, and of the final layout at the operating point
+power-report:
+	mkdir -p build
+	python3 scripts/power_report.py $(SIGNOFF_OUT)/cpr $(SIGNOFF_OUT)/cpr/layout/final.v --csv build/power_report.csv
+
+gating-report:
+	python3 scripts/gating_report.py $(SIGNOFF_OUT)/cpr/layout/final.v $(SIGNOFF_OUT)/cpr/activity/activity.tcl
+
+power-point: gds
+	POWER_TOOL=$(PNR_EXE) bash tests/power/run.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.odb \
+	  $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef build/power_point
 
 # hand-off views of the routed block. The database is the flow's final one, or that of the folder
 # in VIEWS_DB_DIR (6_final.odb, .def, .v, .gds), in which case the layout flow is not run.
