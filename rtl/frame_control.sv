@@ -130,14 +130,19 @@ module frame_control #(
   logic [15:0]     readout_count;
 
   // bank clocks
+  logic            command_clock;
+  logic            frame_start_load;
+  logic            frame_start_clock;
   logic            commit_load;
   logic            commit_clock;
   logic            readout_take_clock;
   logic            readout_count_clock;
+  logic            mailbox_request_clock;
   logic            mailbox_result_load;
   logic            mailbox_result_clock;
   logic            count_load;
   logic            count_clock;
+  logic            dropped_clock;
 
   // trigger edge
   // both flops leave reset at 1, so a trigger held high through a core reset
@@ -215,36 +220,42 @@ module frame_control #(
     end
   end
 
-  // command register
+  // command register and frame sequence
+  // every issue term already includes command_free, so issue_command is the
+  // whole load condition of the command and of the beat and flush state
+  clock_gate u_command_gate (
+    .clk_in      (clk),
+    .enable      (issue_command),
+    .test_enable (scan_en),
+    .clk_out     (command_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-      command <= '0;
     end else if (command_free) begin
       command_valid <= issue_command;
-      if (issue_command) begin
-        command <= command_next;
-      end
     end
   end
 
-  // frame sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= '0;
+    end else begin
+      command <= command_next;
+    end
+  end
+
+  always_ff @(posedge command_clock or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       beat_index <= '0;
       flush_active <= 1'b0;
       flush_index <= '0;
-      frame_number <= '0;
-      current_frame <= '0;
-      frame_settings <= SETTINGS_RESET;
     end else begin
       if (read_first) begin
         frame_active <= 1'b1;
         beat_index <= 9'd1;
-        frame_number <= frame_number + 16'd1;
-        current_frame <= frame_number;
-        frame_settings <= active_settings;
       end else if (read_pixel) begin
         beat_index <= beat_index + 9'd1;
         if (beat_index == 9'd511) begin
@@ -264,13 +275,35 @@ module frame_control #(
     end
   end
 
+  // frame number and settings at a first beat
+  // the settings gates also open in reset, since the defaults are not zero and
+  // a reset held from time zero gives the simulator no falling edge
+  assign frame_start_load = read_first | ~rst_n;
+
+  clock_gate u_frame_start_gate (
+    .clk_in      (clk),
+    .enable      (frame_start_load),
+    .test_enable (scan_en),
+    .clk_out     (frame_start_clock)
+  );
+
+  always_ff @(posedge frame_start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= '0;
+      current_frame <= '0;
+      frame_settings <= SETTINGS_RESET;
+    end else begin
+      frame_number <= frame_number + 16'd1;
+      current_frame <= frame_number;
+      frame_settings <= active_settings;
+    end
+  end
+
   // commit at a trigger
   // no first beat is read in the trigger cycle, so frame_number is the number
   // of the next first beat and no intake path reaches the trigger logic.
   assign commit_take = trigger & commit_pending;
 
-  // open in reset too, since the defaults are not zero and a reset held from
-  // time zero gives the simulator no falling edge
   assign commit_load = commit_take | ~rst_n;
 
   clock_gate u_commit_gate (
@@ -380,20 +413,33 @@ module frame_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mailbox_valid <= 1'b0;
-      mailbox_write <= 1'b0;
-      mailbox_pixel <= '0;
-      mailbox_write_data <= '0;
       cal_complete <= 1'b0;
     end else begin
       cal_complete <= mailbox_valid & mailbox_done;
       if (cal_take) begin
         mailbox_valid <= 1'b1;
-        mailbox_write <= cal_pending_write;
-        mailbox_pixel <= cal_pending_pixel;
-        mailbox_write_data <= cal_pending_data;
       end else if (mailbox_valid && mailbox_done) begin
         mailbox_valid <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_mailbox_request_gate (
+    .clk_in      (clk),
+    .enable      (cal_take),
+    .test_enable (scan_en),
+    .clk_out     (mailbox_request_clock)
+  );
+
+  always_ff @(posedge mailbox_request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mailbox_write <= 1'b0;
+      mailbox_pixel <= '0;
+      mailbox_write_data <= '0;
+    end else begin
+      mailbox_write <= cal_pending_write;
+      mailbox_pixel <= cal_pending_pixel;
+      mailbox_write_data <= cal_pending_data;
     end
   end
 
@@ -420,15 +466,9 @@ module frame_control #(
     if (!rst_n) begin
       accepted_sample <= '0;
       rejected_sample <= '0;
-      dropped_beats <= '0;
     end else begin
       accepted_sample <= accepted_count;
       rejected_sample <= rejected_count;
-      // saturates at 0xFFFF, so that a long run of dropped beats never reads as a small count;
-      // the beat is dropped all the same (fifo_ready)
-      if (drop_beat && dropped_beats != 16'hFFFF) begin
-        dropped_beats <= dropped_beats + 16'd1;
-      end
     end
   end
 
@@ -449,6 +489,23 @@ module frame_control #(
     end else begin
       cluster_count <= cluster_count + 32'(accepted_sample);
       reject_count <= reject_count + 32'(rejected_sample);
+    end
+  end
+
+  clock_gate u_dropped_gate (
+    .clk_in      (clk),
+    .enable      (drop_beat),
+    .test_enable (scan_en),
+    .clk_out     (dropped_clock)
+  );
+
+  // saturates at 0xFFFF, so that a long run of dropped beats never reads as a small count;
+  // the beat is dropped all the same (fifo_ready)
+  always_ff @(posedge dropped_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_beats <= '0;
+    end else if (dropped_beats != 16'hFFFF) begin
+      dropped_beats <= dropped_beats + 16'd1;
     end
   end
 
