@@ -13,13 +13,13 @@ namespace eval spares {
   set island_rows 3
 
   set island_cells {
-    cgate_0 sg13g2_slgcp_1 flop_0 sg13g2_sdfrbp_1 flop_1 sg13g2_sdfrbp_1
+    flop_0 sg13g2_sdfrbp_1 flop_1 sg13g2_sdfrbp_1
     nand4_0 sg13g2_nand4_1 nand4_1 sg13g2_nand4_1 nand4_2 sg13g2_nand4_1 nand4_3 sg13g2_nand4_1
     nor4_0 sg13g2_nor4_1
     nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
     inv_0 sg13g2_inv_2 inv_1 sg13g2_inv_2 buf_0 sg13g2_buf_2
     mux2_0 sg13g2_mux2_1 xor2_0 sg13g2_xor2_1 aoi21_0 sg13g2_a21oi_1 oai21_0 sg13g2_o21ai_1
-    tielo_0 sg13g2_tielo
+    cgate_0 sg13g2_slgcp_1 tielo_0 sg13g2_tielo
     diode_0 sg13g2_antennanp
   }
 
@@ -99,12 +99,25 @@ namespace eval spares {
   }
 
   set middle [expr {$island_rows * $row_height / 2}]
-  set cover [expr {round(150.0 * $dbu)}]
+  set cover [expr {round(145.0 * $dbu)}]
+  # Global placement may leave a register over a macro or its halo; legalization takes it to the
+  # nearest edge of that area, so it is counted there.
+  proc legal_point {x y} {
+    variable blocked
+    foreach area $blocked {
+      lassign $area left bottom right top
+      if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+      set edges [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    }
+    return [list $x $y]
+  }
   set all_registers {}
   foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       set box [$inst getBBox]
-      lappend all_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend all_registers [legal_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
 
@@ -135,10 +148,10 @@ namespace eval spares {
     return 0
   }
 
-  # Registers that the grid leaves farther than 150 um from an island centre, in channels and at
+  # Registers that the grid leaves farther than 145 um from an island centre, in channels and at
   # the core's edge, get islands of their own: each at the free place nearest such a register
-  # that reaches the most of them. With the island's own 20 um this keeps every register within
-  # 170 um of each spare.
+  # that reaches the most of them. With the island's own 20 um and 5 um for legalization, every register
+  # stays within 170 um of each spare.
   proc island_centres {offset_x offset_y} {
     variable core
     variable step
@@ -183,7 +196,11 @@ namespace eval spares {
         }
       }
       if {$best eq {}} {
-        error "spares: [llength $uncovered] registers out of reach of any free place"
+        lassign [lindex $uncovered 0] x y
+        lassign [nearest_free $x $y {}] index free_x free_y
+        error [format "spares: %d registers out of reach of any free place, the first at %.1f %.1f um, whose nearest free place is at %.1f %.1f um" \
+          [llength $uncovered] [expr {$x / double($::spares::dbu)}] [expr {$y / double($::spares::dbu)}] \
+          [expr {$free_x / double($::spares::dbu)}] [expr {$free_y / double($::spares::dbu)}]]
       }
       lappend centres $best
     }
@@ -267,25 +284,35 @@ namespace eval spares {
       error "spares: no $port register with a reset near island $island"
     }
 
-    set row_left [expr {$x - $island_width / 2}]
+    # cells fill a row up to the island's width, and each row is centred on the island
     set row_index 0
     set filled 0
+    set row_of {}
+    set row_widths [lrepeat $island_rows 0]
     foreach {role master_name} $island_cells {
+      set width [[[ord::get_db] findMaster $master_name] getWidth]
+      lappend row_of $row_index
+      lset row_widths $row_index [expr {[lindex $row_widths $row_index] + $width}]
+      set filled [expr {$filled + $width}]
+      if {$filled >= $island_width - 4 * $dbu && $row_index < $island_rows - 1} {
+        incr row_index
+        set filled 0
+      }
+    }
+    set row_filled [lrepeat $island_rows 0]
+    foreach {role master_name} $island_cells row_index $row_of {
       set master [[ord::get_db] findMaster $master_name]
       set inst [odb::dbInst_create $block $master ${prefix}_$role]
       incr cell_count
       set row [lindex $rows [expr {$index + $row_index} ] 2]
       set site [[$row getSite] getWidth]
       set origin [[$row getBBox] xMin]
-      set left [expr {$origin + (($row_left + $filled - $origin) / $site) * $site}]
+      set row_left [expr {$x - [lindex $row_widths $row_index] / 2}]
+      set left [expr {$origin + (($row_left + [lindex $row_filled $row_index] - $origin) / $site) * $site}]
       $inst setOrient [$row getOrient]
       $inst setLocation $left [[$row getBBox] yMin]
       $inst setPlacementStatus PLACED
-      set filled [expr {$filled + [$master getWidth]}]
-      if {$filled >= $island_width - 4 * $dbu && $row_index < $island_rows - 1} {
-        incr row_index
-        set filled 0
-      }
+      lset row_filled $row_index [expr {[lindex $row_filled $row_index] + [$master getWidth]}]
       if {$role eq "tielo_0"} {
         set tie_net [odb::dbNet_create $block ${prefix}_low]
         [$inst findITerm L_LO] connect $tie_net
