@@ -481,3 +481,89 @@ Release 1.3 metal revision
        new test in it.
      - bench ``dropped_saturation``; Runs, "Release 1.3" (run times)
 
+
+Release 2.0 power recovery
+--------------------------
+
+The clock-gating plan of release 2.0 was reviewed against the release 1.3
+RTL and sign-off's power and timing of the 1.3 layout, in ordinary
+operation, at mode changes and against the budgets. Two serious faults and
+four minor ones were found; each fix is in the plan and in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - Gates keyed to a pixel beat miss the nine flush commands after beat
+       511, which load zeros into the lanes and decide row 63, and a
+       calibration mailbox write between frames, which uses the same
+       macro-pin registers: row 63's events and spectra would be wrong in
+       every frame, and a mailbox write lost while ``CAL_BUSY`` clears.
+     - serious
+     - Each stage is gated on its own input valid for every command kind;
+       valid, kind and last flags stay ungated; the macro-pin registers
+       load on command accepted or mailbox start; the read words keep their
+       gate on the read strobe.
+     - bench ``clusters`` (row-63 seeds, the corner decided by the ninth
+       flush; failed with 134 errors on an RTL copy whose lanes load on
+       beats only) and ``registers`` (a mailbox write and read-back with no
+       frame in flight; failed on a copy whose macro pins load on pixel
+       commands only); the cluster pipeline unit bench failed on both
+       copies too
+   * - P2
+     - A unit enable that covers loads but not clears: the readout's done
+       flag falls on the edge after busy falls, so with "requested or
+       running" it stays set and the next readout completes at once; the
+       bridge's flags and the APB mirror are cleared by the link clear.
+     - serious
+     - The readout gate's enable holds the cycle after busy falls; the
+       bridge's pending and acknowledge flags stay ungated and only its
+       data words are gated, each on its exact load term, the link clear
+       included.
+     - unit bench ``cpr_top_tb``: ``readouts_back_to_back`` (88 checks;
+       failed on a copy whose done flag is kept), ``mirror_core_reset`` (154
+       checks; failed on a copy whose mirror words are not cleared) and
+       ``mirror_apb_reset``
+   * - P3
+     - The power breakdown was partly wrong: the command register loads on
+       every command, the pipeline sees a command in about 11% of cycles,
+       about 600 bin-bank registers and 250 spare flip-flops are clocked
+       every cycle.
+     - minor
+     - Breakdown restated from sign-off's per-instance power; target 48 mW.
+     - Runs, "Power of release 1.3"; ``scripts/power_report.py``
+   * - P4
+     - A second gate below a bank's existing gate adds 0.16 to 0.27 ns of
+       insertion at slow against 0.233 ns of margin to 3.0 ns.
+     - minor
+     - At most one gate below the root gate; new enables fold into the
+       bank's existing gate.
+     - ``scripts/gating_report.py`` (gates behind gates); clock check
+       (core_clk insertion at most 3.0 ns)
+   * - P5
+     - A gated counter keeps its count: the output arbiter's turn counter
+       is not reset, so after a closed gate the next turn may differ.
+     - minor
+     - Allowed, since the interface leaves that order free; a gated state
+       gives the interface's stated outcome when its gate opens. In the
+       design the turn counter (``event_run``) stays ungated, and only the
+       arbiter's event and readout slots are gated, so the order is that
+       of release 1.3.
+     - the locked bench's event and readout checks, which pass at RTL and
+       in gate simulation
+   * - P6
+     - A spare clock gate and a tie-high in each island cost about
+       4,760 um2 against 0.04% of headroom under the 63% ceiling.
+     - minor
+     - No tie-high: a revision takes a 1 from a spare inverter on the
+       tie-low; the gates are paid for by the enable multiplexers that
+       gating removed.
+     - floorplan check (utilization, spare islands and ties); revision
+       rehearsal (island 000's gate enabled from its inverter, its
+       flip-flops then clocked and timed)

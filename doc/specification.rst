@@ -19,7 +19,7 @@ and cleared, closed by a CRC-32.
 What is seen at the ports and registers is specified in the `Interface`
 chapter. The units and the signals between them are in the `Pipeline`
 chapter. This chapter gives the plan around them: clocking, memories,
-resets, throughput, floorplan, power grid and scan.
+resets, throughput, floorplan, power grid, power and scan.
 
 Clocks and modes
 ----------------
@@ -64,8 +64,10 @@ There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 seen at the ports then. Each root is
 a clock mux, and the core root continues through one glitch-free root gate
 (a latch-based clock gate with test enable ``scan_mode``) whose enable is the
-synchronized ``CORE_STOP`` bit. Register banks are gated by instances of the
-kit's scan clock gate with test enable ``scan_en``.
+synchronized ``CORE_STOP`` bit. Below it, register banks are gated for power
+by instances of the kit's scan clock gate, each open only in the cycles where
+its bank loads (Pipeline, "Clock gating"). Their test enable is ``scan_en``,
+so in ``shift`` every bank gate is open.
 
 The core runs 25% faster than the receiver, so the core pipeline has one
 spare cycle in five for calibration access, readout and stalls. A frame is
@@ -296,6 +298,67 @@ tracks there.
      - full height, between the VDD strips
      - every VSS strap
 
+Power
+-----
+
+Power at the typical corner is at most 48 mW on the testbench's
+``workload`` run, with the block's power settings as in release 1.3, which
+is 25% below that release. The figure is sign-off's power check: the whole
+run, the typical corner, and the TopMetal2 crossings of "Power grid and
+routing" as the sources. Power and static IR drop are also reported at the
+slow and fast corners, with the drop within 3% of the supply at each. Power is further reported at the operating point of one
+512-beat frame every 10 us (100 kHz), from an activity run of the project's
+own at that rate.
+
+Release 1.3 drew 64.1 mW on the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - flip-flops (16,441)
+     - 37.1
+   * - clock tree
+     - about 16.7
+   * - macros
+     - 7.9
+   * - other logic
+     - about 2 to 4
+
+The flip-flops and the clock tree took about four fifths of it. In the
+workload ``px_valid`` is high 14% of the time, so the pipeline sees a
+command in about 11% of core cycles, yet most of the flip-flops were clocked
+in every cycle. A flip-flop clocked in every cycle draws about 5.3 uW, and
+one behind a gate 0.25 to 0.74 uW. Release 2.0 therefore gates every
+register bank that loads under an enable (Pipeline, "Clock gating") and
+holds the spare flip-flops' clock off in the base (see "Spare cells and
+metal revision").
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - power (mW)
+     - static IR drop, worst rail
+   * - ``workload``
+     - typical
+     - [[FIGURE: release 2.0 power on the workload run at the typical corner, mW]]
+     - [[FIGURE: release 2.0 static IR drop at the typical corner, % of supply]]
+   * - ``workload``
+     - slow
+     - [[FIGURE: release 2.0 power on the workload run at the slow corner, mW]]
+     - [[FIGURE: release 2.0 static IR drop at the slow corner, % of supply]]
+   * - ``workload``
+     - fast
+     - [[FIGURE: release 2.0 power on the workload run at the fast corner, mW]]
+     - [[FIGURE: release 2.0 static IR drop at the fast corner, % of supply]]
+   * - one frame every 10 us
+     - typical
+     - [[FIGURE: release 2.0 power at the operating point from the project's activity run, mW]]
+     - not reported
+
 Scan
 ----
 
@@ -313,7 +376,7 @@ made in metal alone, and the ID register's low byte is set by metal. The
 spares are sized for a change such as a 16-bit all-ones detect with its
 gate, or one or two new flip-flops, near any register of the block.
 
-Spares stand in islands of 20 kit cells. The areas are those of the slow
+Spares stand in islands of 21 kit cells. The areas are those of the slow
 Liberty.
 
 .. list-table::
@@ -323,6 +386,10 @@ Liberty.
      - master
      - area (um2)
      - for
+   * - 1 clock gate
+     - sg13g2_slgcp_1
+     - 30.84
+     - clocks the two flip-flops, held off in the base
    * - 2 flip-flops
      - sg13g2_sdfrbp_1
      - 137.89
@@ -354,29 +421,44 @@ Liberty.
      - a diode that a metal-only change can reach
    * - island
      -
-     - 308.46
+     - 339.29
      -
 
 Cells are named ``spare_NNN_ROLE``, with the island's index in three digits
-and a role such as ``nand4_2`` or ``flop_0``, and are found by that prefix.
-Every gate input, and the flip-flops' ``D``, ``SCD`` and ``SCE``, are on the
-island's tie-low net (``spare_NNN_low``). Outputs are unconnected, and the
-diode's pin is open. The tie-low net carries 48 inputs, above the Liberty
-fanout limit of 8. That limit is a timing rule, and a constant net has no
-timing, so the static timer does not apply it there. The net is marked
-dont_touch, so that no repair buffers it.
+and a role such as ``nand4_2``, ``flop_0`` or ``cgate_0``, and are found by
+that prefix. Every logic gate input, the clock gate's enable (``GATE``) and
+test enable (``SCE``), and the flip-flops' ``D``, ``SCD`` and ``SCE`` are on
+the island's tie-low net (``spare_NNN_low``). The clock gate's output drives
+the two flip-flops' clock pins and nothing else. Every other output is
+unconnected, and the diode's pin is open. The tie-low net carries 50 inputs
+(48 before the island held a clock gate), above the Liberty fanout limit of
+8. That limit is a timing rule, and a constant net has no timing, so the
+static timer does not apply it there. The net is marked dont_touch, so that
+no repair buffers it.
 
-Each spare flip-flop is clocked and reset in the base by the trees of the
-domain whose registers surround it: ``core_clk`` over nearly all the core,
-and ``apb_clk`` beside the APB registers, by a vote of the eight nearest
-registers. Its clock pin is on that domain's root net when the island is
-made, so the tree builder gives it the nearest leaf. Its reset pin joins the
-reset net of the nearest register of the domain. A revision then rewires
-only the data and output, the trees stay as built, and the flip-flop's state
-is known after reset. Spare flip-flops are timed like any other register and
-are kept out of the scan chains by name, since their scan inputs are tied.
-The spare gates and the tie-low cells are dont_touch, while the flip-flops
-are left free, because the tree builder stops at a dont_touch flip-flop.
+Each island's clock gate is clocked from the domain whose registers surround
+it: ``core_clk`` over nearly all the core, and ``apb_clk`` beside the APB
+registers, by a vote of the eight nearest registers. Its clock pin is on that
+domain's root net when the island is made, so the tree builder gives it the
+nearest leaf. With its enable on the tie-low the gate stays closed, and the
+island's flip-flops draw no clock power in the base. Each flip-flop's reset
+pin joins the reset net of the nearest register of the domain. A revision
+that uses a spare flip-flop moves the gate's enable in metal to the island's
+spare inverter, whose input is on the tie-low, or to logic, and rewires the
+flip-flop's data and output. The gate's output net and the flip-flops' reset
+stay as built, so the clock and reset trees are not touched and the
+flip-flop's state is known after reset. In the base the timer sees no clock
+at a spare flip-flop, since its gate is held off, and a revision that opens a
+gate has that island's flip-flops timed like any other register, recovery
+and removal included. Spare flip-flops are kept out of the scan chains by
+name, since their scan inputs are tied.
+
+The spare logic gates and the tie-low cells are dont_touch. The flip-flops
+and the clock gate are left free, because the tree builder stops at a
+dont_touch flip-flop or clock cell. Their places are held all the same: the
+islands are locked after detailed placement, and the floorplan check's
+``spare_places`` item shows that every spare, the clock gate included, keeps
+its master and place in the final layout.
 
 Islands are made after global placement. Their grid is square and turned by
 45 degrees: points are 280 um apart along each line, the lines 140 um apart,
@@ -391,23 +473,31 @@ place nearest it that reaches the most such registers. An island spans three
 rows and at most 20 um from its centre to any of its cells, so every
 register has each kind of spare within 170 um. Detailed placement then
 legalizes the islands in the gaps of the placed logic, and after it they are
-locked, so that every spare keeps its master and place to the end.
+locked.
 
 The placeable rows cover 2.97 mm2. At 140 um the grid alone would give about
 76 islands over that area. The filling of channels and edges brings the
 count to about 125, and of eight grid origins the stage keeps the one that
-needs the fewest islands. The released layout has 125 islands, 2,500 cells
-and 38,556 um2 (0.69% of the core), and placed utilization rises from 62.2%
-to 62.96%, under the 63% limit (Runs, "Layout with spare islands").
+needs the fewest islands. At 125 islands the clock gates add about
+3,860 um2, 0.07% of the core, which the enable multiplexers removed by clock
+gating are to pay for. The release 2.0 layout has
+[[FIGURE: number of spare islands]] islands,
+[[FIGURE: number of spare cells]] cells and
+[[FIGURE: spare cell area, um2]] um2
+([[FIGURE: spare cell area as a share of the core, %]] of the core), and
+placed utilization with the spares is
+[[FIGURE: placed utilization with the spares, %]], under the 63% limit.
 
 ``ID`` bits 7:0 are the metal revision. Each bit comes from its own pair of
 cells, a tie-high and a tie-low side by side, with the bit wired to one of
 them and placed next to the gate of the APB read multiplexer that reads it.
 The eight bit nets are kept through synthesis, so that no constant reaches
 the read multiplexer, and are dont_touch in the layout, so that the tie
-repair does not replace them. The base (release 1.2) reads ``ID`` =
-0x43505201 and this release 0x43505202. A revision changes a bit by moving
-one short wire from one cell of its pair to the other.
+repair does not replace them. The base of release 2.0 carries revision 0x02
+in these bits, set in the RTL and synthesized directly, so it reads ``ID`` =
+0x43505202 with no metal change. The next metal revision of this base takes
+0x03. A revision changes a bit by moving one short wire from one cell of its
+pair to the other.
 
 A metal-only revision is built from the routed database of its base. It
 moves the revision wires, connects the spares that its change needs and
@@ -419,13 +509,16 @@ in the same places, the clock tree, pins and outline.
 Metal revision 0x02
 -------------------
 
-This release is the first metal-only revision of the base. ``DROPPED_BEATS``
-saturates at 0xFFFF and ``ID`` reads 0x43505202, while the base's cells,
-places, clock tree, pins and outline, and its wiring on Metal4 and above,
-stay those of release 1.2. The base is rebuilt from the checkout: a copy of
-``rtl/`` with the revision's change (``eco/release_1_3.diff``) taken back is
-synthesized and laid out by the unchanged flow, and the build stops unless
-the routed DEF has the SHA-256 of release 1.2 (eeaee64844ed...).
+Release 2.0 is a new base synthesized from the RTL with this function, and
+the release 1.3 layout described here rebuilds from its own commit. Release
+1.3 was the first metal-only revision of the release 1.2 base.
+``DROPPED_BEATS`` saturates at 0xFFFF and ``ID`` reads 0x43505202, while the
+base's cells, places, clock tree, pins and outline, and its wiring on Metal4
+and above, stayed those of release 1.2. The base was rebuilt from the
+checkout: a copy of ``rtl/`` with the revision's change (kept as a diff in
+that commit) taken back was synthesized and laid out by the unchanged flow,
+and the build stopped unless the routed DEF had the SHA-256 of release 1.2
+(eeaee64844ed...).
 
 In the base netlist the counter is a chain of half adders whose carry-in is
 the drop enable, a net with three loads: the first sum and carry gates of

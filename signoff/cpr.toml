@@ -25,6 +25,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [decks]
 extra_rules = false
 
+# the specification's power target: typical corner, the bench's workload run, the power settings
+# of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
 # scan chains are stitched in the layout flow, after the first global placement
 [[inserted]]
 hold = { scan_en = 0 }
