@@ -269,13 +269,14 @@ macros.
      - "Release 1.3", "Kit's full DRC deck on the release 1.3 layout"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
-``base`` (the base's final DEF, netlist and GDS), ``gds`` (the base, then
-the metal revision: the final files of the flow variant ``revision``),
-``layout-image``, ``revision-image`` and ``flow-clean`` come from the
-fragments ``flow/flow.mk`` and ``flow/revision.mk`` and run from the
-checkout's root, also alone as ``make -f flow/flow.mk gds``. Each target reruns only the stages after the
-first one whose settings changed in content. The flow works in ``build/flow``, and it
-writes the scan chains' shift order to
+``gds`` (the final DEF, netlist and GDS, after the ECO stage),
+``layout-image``, ``spares-image`` and ``flow-clean`` come from the fragment
+``flow/flow.mk``, and ``revision-rehearsal`` (a metal revision of a scratch
+copy of the routed layout) from ``flow/revision.mk``; they run from the
+checkout's root, also alone as ``make -f flow/flow.mk gds``. Each target
+reruns only the stages after the first one whose settings changed in
+content. Release 1.3's metal revision flow is kept in its own commit. The
+flow works in ``build/flow``, and it writes the scan chains' shift order to
 ``build/flow/results/ihp-sg13g2/cpr/base/scan_chains.txt``. Tool versions and
 which tool runs each step are in ``tools/README.rst``. ``signoff.csv`` holds
 the main figures of the last whole sign-off run, written by the sign-off

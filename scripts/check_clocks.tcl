@@ -195,6 +195,8 @@ foreach name $expected {
   }
 }
 
+source [file join [file dirname [info script]] spare_clock.tcl]
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
   lassign [walk $clock] sinks tree as_data widest widest_net
@@ -218,10 +220,15 @@ foreach clock [all_clocks] {
   set macro_earliest 1e30
   set early 1e30
   set unreached {}
+  set held 0
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      lappend unreached [get_full_name $pin]
+      if {[held_off $pin]} {
+        incr held
+      } else {
+        lappend unreached [get_full_name $pin]
+      }
       continue
     }
     set early [expr {min($early, [get_property $pin arrival_min_rise])}]
@@ -240,6 +247,9 @@ foreach clock [all_clocks] {
   }
   if {[llength $unreached]} {
     report FAIL reach "$name does not arrive at [llength $unreached] clock pins, first [lindex $unreached 0]"
+  }
+  if {$held} {
+    report INFO held "$name: $held spare flip-flops behind their island's clock gate, whose enable is on the island's tie-low"
   }
   if {$latest_pin eq ""} {
     report FAIL insertion "$name reaches no clock pin"

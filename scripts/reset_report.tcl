@@ -97,6 +97,8 @@ if {[file readable $spef]} {
   report NOTE parasitics "estimated from the placement, no SPEF at $spef"
 }
 
+source [file join [file dirname [info script]] spare_clock.tcl]
+
 # asynchronous clear and preset pins of flip-flops and latches
 set reset_pins [get_pins -quiet -hierarchical -filter "lib_pin_name==RESET_B" *]
 set reset_pins [concat $reset_pins [get_pins -quiet -hierarchical -filter "lib_pin_name==SET_B" *]]
@@ -160,6 +162,7 @@ foreach path_end [find_timing_paths -path_delay min -to $reset_pins -group_path_
 # pins without a recovery check must be tied off, and those without a removal check must be
 # released across a crossing whose hold the SDC waives
 set tied 0
+set held 0
 foreach pin $reset_pins {
   set name [get_full_name $pin]
   if {[dict exists $pin_group $name]} {
@@ -173,11 +176,14 @@ foreach pin $reset_pins {
   set driver_cells [lsort -unique [lmap driver $drivers {get_property [get_cells -of_objects $driver] ref_name}]]
   if {[llength $driver_cells] == 1 && [string match *tiehi* [lindex $driver_cells 0]]} {
     incr tied
+  } elseif {[held_off $pin]} {
+    incr held
   } else {
     report FAIL recovery "$name is driven by [expr {[llength $drivers] ? [join $driver_cells] : "nothing"}] and has no recovery check"
   }
 }
 report INFO tied "$tied of [llength $reset_pins] reset pins are tied inactive"
+report INFO held "$held reset pins of spare flip-flops have no check, since their island's clock gate holds their clock off"
 if {[llength $removal_untimed]} {
   report INFO crossing "[llength $removal_untimed] pins have no removal check (release across a crossing, hold waived by the SDC), first [lindex $removal_untimed 0]"
 }
