@@ -35,3 +35,10 @@ foreach flop [$block getInsts] {
 }
 
 detailed_placement
+
+# the roots are held while the tree is built, and freed again once it stands (clock_tree_done.tcl)
+foreach inst [$block getInsts] {
+  if {[string match u_*_clock_mux.u_mux [$inst getName]] || [$inst getName] eq "u_core_clock_root.u_root_gate.u_gate"} {
+    $inst setDoNotTouch 1
+  }
+}

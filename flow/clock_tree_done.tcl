@@ -1,3 +1,10 @@
+# the clock roots, held while the tree was built, are free again
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_*_clock_mux.u_mux [$inst getName]] || [$inst getName] eq "u_core_clock_root.u_root_gate.u_gate"} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(CPR_FLOW_SDC)
