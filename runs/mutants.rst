@@ -149,12 +149,59 @@ Two more survivors can change no port, and their hand-applied copies pass
 every run:
 
 - Mutant 103 keeps an update from merging into entry 0 while another entry
-  issues, so the update takes a new entry. The count is still written once
-  to the same address. The queue fills a little sooner and a count may move
-  to the next readout, both of which the specification leaves free while a
-  readout runs and frames are read.
+  issues, so the update takes a new entry. The reasoning given here at first,
+  that the count is still written once to the same address, is wrong: see
+  "Release 2.0" below, where the same mutant (101 there) is shown to count
+  a cluster twice.
 - Mutant 99 changes the stored kind of a calibration access only while the
   APB side of the link is closed. No access can be pending then, and every
   ``CAL_COMMAND`` loads the kind afresh when it is accepted.
 
 Control mutants 94 and 98, with the reasons above, also remain.
+
+Release 2.0
+-----------
+
+The draw of the release 2.0 RTL, with its clock gates, caught 27 of 30
+(all modules) and 17 of 20 (control). The six survivors are the kinds that
+release 1.3 left: 8 (the readout's return address not cleared at a
+readout's start; 1.3's 7), 12 (``judged_valid`` stuck at 1; 11), 28 (bank
+0's first entry count without reset; 29), 96 (``cal_active`` set while a
+request waits for ``cal_take``; 94 and 98), 97 (``cal_request_write``
+inverted during a link clear; 99) and 101 (bank 7's ``head == 0`` stuck at
+1 in ``entry_issuing``; 103). Each was applied by hand to a copy of the RTL,
+the change checked against the mutated netlist, and run against all 12
+bench runs and every unit bench: all passed.
+
+The reasoning above still holds for 8, 12, 28, 96 and 97 with the gates in:
+the return address counts on the readout's unit gate, open whenever the
+readout is busy; the judged flags stay ungated; the entry count loads only
+on an allocation or a merge, both behind the entry's gate; and the two
+calibration flags change only while their link is closed or while an older
+access cannot be in flight (an apb reset also clears ``CORE_STOP`` before a
+new ``CAL_COMMAND`` can be written).
+
+Mutant 101 can change a port. Under it, an update to an address that entry
+0 holds, in a cycle where another entry issues, allocates a second entry of
+that address; in the next scan cycle both entries match and both take the
+update, so the count grows by two. With the queue's head at 1, an empty
+queue, the scan pattern of a readout (two scans, three issues, a scan) and
+arrivals A, C, D, B, B, B, address B is scanned out as 4 and not 3. The
+formal proof of the bin bank asserts that no two mergeable entries hold one
+address; it was not run on the mutant. Two unit benches now catch it:
+
+- ``tests/unit/cpr_top_tb.sv``, case ``counts_across_readouts``: frames of
+  256 single-pixel photons whose bins all fall in bank 7 at 64 addresses,
+  16 readouts while pairs of frames are read and a last one after them; the
+  counts of all readouts together must equal the clusters sent. It passes on
+  the RTL (8,192 counts) and fails on the mutant: ``region 1 bin 47: 166 in
+  the readouts, 160 clusters counted``.
+- ``tests/unit/bin_bank_merge_tb.sv``: the directed sequence above at every
+  head position, then 20,000 random cycles on five addresses under the
+  readout's scan pattern, sent against scanned. It passes on the RTL and
+  fails on the mutant (``address 64: scanned 3637, sent 3625``).
+
+The locked bench does not catch it, and the sign-off command's mutant check
+runs only that bench at a release, so the score stays 27 of 30 and 17 of
+20 and mutant 101 stays listed as a survivor that a unit bench catches.
+

@@ -629,12 +629,84 @@ module cpr_top_tb;
     end_case();
   endtask
 
+  // every count in exactly one readout: readouts run while frames are read, and the counts of all
+  // readouts together must equal the clusters counted. Single-pixel photons put every cluster in
+  // bank 7 at several addresses, so that bank's merge queue fills behind the readout's scans.
+  localparam int BANK7_SEEDS[4] = '{376, 504, 632, 760};
+
+  cpr_frame frame_bank7 = new();
+
+  task automatic collect_readout(ref spectrum_t seen, input string what);
+    int trailers = trailers_seen;
+    int cycles = 0;
+    apb_write(COMMAND, 32'd2, {what, ": READOUT"});
+    repeat (10) @(posedge core_clk);
+    trigger();
+    while (trailers_seen == trailers && cycles < 100000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    check(trailers_seen == trailers + 1, $sformatf("%s: no trailer", what));
+    foreach (readout_words[i])
+      if (readout_words[i][61:60] == 2'b01)
+        seen[readout_words[i][59:56]][readout_words[i][55:48]] += longint'(readout_words[i][31:0]);
+    readout_words.delete();
+    wait_status(READOUT_PENDING, 0, what);
+  endtask
+
+  task automatic case_counts_across_readouts();
+    spectrum_t seen;
+    int pixels[$];
+    int differences = 0;
+    longint counted = 0;
+    begin_case("counts_across_readouts");
+
+    for (int row = 4; row < ROWS; row += 8)
+      for (int column = 1; column < COLUMNS; column += 2) begin
+        frame_bank7.set(row, column, BANK7_SEEDS[$urandom_range(3)]);
+        pixels.push_back(64 * row + column);
+      end
+    calibrate(pixels);
+
+    // start from empty bins
+    readout_words.delete();
+    collect_readout(seen, "flush");
+    wait_rx_done();
+    wait_events();
+    spectra::clear(seen);
+    spectra::clear(model.total);
+
+    for (int k = 0; k < 16; k++) begin
+      send_frame(frame_bank7);
+      send_frame(frame_bank7);
+      repeat (200 * (k % 4)) @(posedge core_clk);
+      collect_readout(seen, $sformatf("readout %0d during frames", k));
+    end
+    wait_rx_done();
+    wait_events();
+    collect_readout(seen, "last readout");
+
+    for (int r = 0; r < REGIONS; r++)
+      for (int b = 0; b < BINS; b++) begin
+        counted += model.total[r][b];
+        if (seen[r][b] != model.total[r][b]) begin
+          differences++;
+          check(0, $sformatf("region %0d bin %0d: %0d in the readouts, %0d clusters counted", r, b,
+                             seen[r][b], model.total[r][b]));
+        end
+      end
+    $display("INFO %0d counts over 17 readouts, %0d bins differ", counted, differences);
+    check(counted > 0, "no clusters counted");
+    end_case();
+  endtask
+
   initial begin
     start_up();
     build_frames();
     case_readouts_back_to_back();
     case_mirror_core_reset();
     case_mirror_apb_reset();
+    case_counts_across_readouts();
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
     if (cases_failed != 0) $fatal(1, "cpr_top_tb: %0d cases failed", cases_failed);
     $finish;

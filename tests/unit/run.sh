@@ -44,5 +44,9 @@ build_and_run cpr_top_tb -DFUNCTIONAL -Wno-lint -Wno-style "$rtl/cpr_pkg.sv" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$root/tb/cpr_model.sv" "$unit/cpr_top_tb.sv"
+build_and_run bin_bank_merge_tb -DFUNCTIONAL -Wno-lint -Wno-style "$rtl/cpr_pkg.sv" "$rtl/bin_bank.sv" \
+  "$rtl/bin_mem.sv" "$rtl/clock_gate.sv" "$root/tb/cells/sg13g2_slgcp_1.sv" \
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$unit/bin_bank_merge_tb.sv"
 
 exit $status
