@@ -465,28 +465,26 @@ Islands are made after global placement. Their grid is square and turned by
 and each line is shifted by 140 um from the last. Each point then covers a
 diamond of 140 um Manhattan reach, which is the shape of routed distance. Each
 point goes to the nearest place where three rows are free of macros and
-halos over the island's width (about 31 um), and is dropped if that is more
+halos over the island's width (about 35 um), and is dropped if that is more
 than 30 um away. The channels between the macros and the rows along the core
 edge are narrower than a diamond, so every register still farther than
-150 um from an island centre then gets an island of its own, at the free
-place nearest it that reaches the most such registers. An island spans three
-rows and at most 20 um from its centre to any of its cells, so every
-register has each kind of spare within 170 um. Detailed placement then
-legalizes the islands in the gaps of the placed logic, and after it they are
-locked.
+145 um from an island centre then gets an island of its own, at the free
+place nearest it that reaches the most such registers. A register that
+global placement left over a macro or its halo is counted at the nearest
+edge of that area, where legalization takes it. An island spans three rows,
+each row centred on the island, and at most 20 um from its centre to any of
+its cells; with 5 um for legalization every register has each kind of spare
+within 170 um. Detailed placement then legalizes the islands in the gaps of
+the placed logic, and after it they are locked.
 
 The placeable rows cover 2.97 mm2. At 140 um the grid alone would give about
 76 islands over that area. The filling of channels and edges brings the
 count to about 125, and of eight grid origins the stage keeps the one that
-needs the fewest islands. At 125 islands the clock gates add about
-3,860 um2, 0.07% of the core, which the enable multiplexers removed by clock
-gating are to pay for. The release 2.0 layout has
-[[FIGURE: number of spare islands]] islands,
-[[FIGURE: number of spare cells]] cells and
-[[FIGURE: spare cell area, um2]] um2
-([[FIGURE: spare cell area as a share of the core, %]] of the core), and
-placed utilization with the spares is
-[[FIGURE: placed utilization with the spares, %]], under the 63% limit.
+needs the fewest islands. The clock gates add about 3,900 um2, 0.07% of the
+core, which the enable multiplexers removed by clock gating pay for. The
+release 2.0 layout has 127 islands, 2,667 cells and 43,090 um2 (0.77% of
+the core), and placed utilization with the spares is 62.59%, under the 63%
+limit (release 1.3: 125 islands, 2,500 cells, 62.96%).
 
 ``ID`` bits 7:0 are the metal revision. Each bit comes from its own pair of
 cells, a tie-high and a tie-low side by side, with the bit wired to one of

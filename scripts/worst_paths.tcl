@@ -141,6 +141,28 @@ foreach {delay check} {max setup min hold} {
     }
   }
 }
+# hold and setup at the memories' inputs, whose registers sit behind bank gates that move their
+# clock against the memories' own, taken from the root tree; in shift the memories are disabled
+# and their inputs have no timed path
+if {$mode eq "func"} {
+  set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~RM_IHPSG13_*" *] \
+    -filter "direction==input"]
+  if {![llength $macro_inputs]} {
+    puts "FAIL $mode $corner no memory input pins"
+    exit 1
+  }
+  foreach {delay check} {min hold max setup} {
+    set worst [lindex [find_timing_paths -to $macro_inputs -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} {
+      puts "FAIL $mode $corner no timed $check path into a memory"
+      exit 1
+    }
+    puts [format "PATH %-5s %-4s %-6s %-22s slack %7.3f ns levels %2d from %s to %s" \
+      $mode $corner $check "memory inputs" [get_property $worst slack] [levels_of $worst] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  }
+}
+
 # the worst path through each cell that a metal revision put to use
 if {[info exists ::env(WORST_PATHS_THROUGH)]} {
   if {![file readable $::env(WORST_PATHS_THROUGH)]} {
