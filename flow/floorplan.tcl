@@ -84,30 +84,9 @@ foreach inst [concat $cal_macros $bin_macros] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# free spans of the edges between the macro groups and their halos
-set north_west [expr {$core_left + $cal_width + $halo}]
-set north_east [expr {$bin_group_left - $halo}]
-set north_middle [expr {($north_west + $north_east) / 2}]
-set west_low [expr {$core_bottom + $cal_pair_height + $halo}]
-set west_high [expr {$core_top - $cal_pair_height - $halo}]
-set east_low [expr {$core_bottom + $bin_edge_channel + 2 * $bin_height + $bin_channel + $halo}]
-set east_high [expr {$core_top - 2 * $bin_height - $bin_channel - $halo}]
-
-# pixel stream west, event stream east
-set_io_pin_constraint -pin_names {px_data[*] px_sof px_valid px_ready} -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names {evt_data[*] evt_valid evt_ready} -region right:$east_low-$east_high
-
-# north: rx_clk at the west end, out_clk at the east end, core_clk in the middle, apb around it
-set_io_pin_constraint -pin_names rx_clk -region top:$north_west-[expr {$north_west + 20}]
-set_io_pin_constraint -pin_names out_clk -region top:[expr {$north_east - 20}]-$north_east
-set_io_pin_constraint -pin_names core_clk -region top:[expr {$north_middle - 5}]-[expr {$north_middle + 5}]
-set_io_pin_constraint -pin_names {apb_* apb_clk scan_clk frame_trigger core_rst_n rx_rst_n out_rst_n apb_rst_n} \
-  -region top:[expr {$north_west + 40}]-[expr {$north_east - 40}]
-
-# scan south
-set_io_pin_constraint -pin_names {scan_mode scan_en scan_in[*] scan_out[*]} -region bottom:$north_west-$north_east
-
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# Every signal pin keeps its place, layer and size of release 1.3, so that the chip sees the
+# same abstract at the pins; the sides and spans they follow are checked by the floorplan check.
+source [file join [file dirname [info script]] pin_places.tcl]
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     $pin setPlacementStatus FIRM
