@@ -86,7 +86,8 @@ check-floorplan: place
 	if [ -z "$$CHECK_FINAL_DEF" ] && [ $$final -nt $(FLOW_RESULTS)/3_place.def ]; then export CHECK_FINAL_DEF=$$final; fi; \
 	CHECK_REVISION=$(REVISION) $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 
-# power of the last sign-off run, and of the final layout at the operating point
+# power of the last sign-off run, and of the final layout at the operating point; the latter's
+# power step reads the DEF in OpenROAD, which sets the activity of each pin (tools/README.rst)
 power-report:
 	mkdir -p build
 	python3 scripts/power_report.py $(SIGNOFF_OUT)/cpr $(SIGNOFF_OUT)/cpr/layout/final.v --csv build/power_report.csv
@@ -95,7 +96,7 @@ gating-report:
 	python3 scripts/gating_report.py $(SIGNOFF_OUT)/cpr/layout/final.v $(SIGNOFF_OUT)/cpr/activity/activity.tcl
 
 power-point: gds
-	POWER_TOOL=$(PNR_EXE) bash tests/power/run.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.odb \
+	POWER_TOOL=openroad bash tests/power/run.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.def \
 	  $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef build/power_point
 
 # hand-off views of the routed block. The database is the flow's final one, or that of the folder
