@@ -3,8 +3,16 @@ Integration
 
 ``cpr`` is delivered as a flat hard macro. The chip places four copies, one
 per sensor tile, between the tile receivers and the output merger. The
-figures below come from the release run of version 1.2 (Runs, "Release
-1.2"), on the routed layout at the locked outline.
+figures below come from the release run of version 2.0 (Runs, "Release
+2.0"), on the routed layout at the locked outline.
+
+Version 2.0 is a new base: the block's function, register map, pins, pin
+order, outline, macro places and power grid are those of 1.3, and every
+other view is new: the netlist, the parasitics, the timing models, the
+SDCs, the GDS and the abstract LEF (whose differences from 1.3's are listed
+in Views). It draws 33.6 mW on the testbench's workload at the typical
+corner, against 64.1 mW for 1.3, since the register banks are clock-gated
+(Pipeline, "Clock gating").
 
 Views
 -----
@@ -34,13 +42,17 @@ Views
    * - ``reset_report.txt``
      - recovery and removal slack per reset domain at slow and fast
 
+The abstract LEF of release 2.0 has release 1.3's size, pins, pin order,
+pin shapes and obstructions; only the antenna figures of 311 pins differ,
+since the wiring behind them is new (Runs, "Release 2.0").
+
 The project's own SDC sources an environment file and computes each port
 delay from the mean clock arrival at the block's registers with a procedure
 of the sign-off installation. Neither exists at the chip, so the handed-off
 SDCs have the environment merged in and every port delay written as a number:
 the budget plus the mean arrival for an input, the budget less the mean
 arrival for an output, counted from the clock edge at the block's port. The
-mean arrival depends on the corner (rx_clk 1.53 ns at slow, 0.70 ns at fast),
+mean arrival depends on the corner (rx_clk 1.42 ns at slow, 0.65 ns at fast),
 so there is one file per mode and corner. Each file names the script that
 wrote it on its first line.
 
@@ -59,7 +71,7 @@ The setup and hold arcs include the block's 5% on-chip variation. The
 clock-to-output arcs and the insertion (clock tree path) tables are nominal.
 The chip's own derates then apply to the clock-to-output arcs, but the timer
 applies no derate to a model's insertion, so at the chip a model's insertion
-reads about 5% short of flat timing with derates (2.65 against 2.77 ns for
+reads about 5% short of flat timing with derates (2.61 against 2.74 ns for
 the latest core_clk register at slow). Chip-level balancing of ``core_clk``
 should use the derated figures in `Clocks`_. Exceptions that name inner pins
 (the bounds on crossings between clocks) are left out of the models, and the
@@ -77,7 +89,7 @@ taken as a pin load, and the four antenna diodes that the routed netlist
 leaves out each move a figure by a few picoseconds, and 20 ps is less than
 half the 50 ps hold uncertainty, so an error within it stays covered at the
 chip. In the release run every one of the 66 items passed, and the largest
-difference was 10 ps (hold of the pixel inputs at slow).
+difference was 9 ps (setup of the APB inputs at slow).
 
 .. list-table::
    :header-rows: 1
@@ -86,16 +98,16 @@ difference was 10 ps (hold of the pixel inputs at slow).
      - model insertion, slow: earliest / latest (ns)
      - fast
    * - ``core_clk``
-     - 2.28 / 2.64
-     - 0.99 / 1.19
+     - 2.25 / 2.61
+     - 0.98 / 1.15
    * - ``rx_clk``
-     - 1.55 / 1.61
-     - 0.70 / 0.74
+     - 1.39 / 1.44
+     - 0.62 / 0.67
    * - ``out_clk``
-     - 1.29 / 1.33
-     - 0.58 / 0.62
+     - 0.99 / 1.01
+     - 0.49 / 0.50
    * - ``apb_clk``
-     - 0.73 / 0.75
+     - 0.70 / 0.73
      - 0.31 / 0.32
 
 These are the models' own nominal figures, as ``make check-views`` read them
@@ -187,9 +199,9 @@ the whole core, every 30 um, centred at x = 45.32 + 30 k um for VDD and
 straps, which must cross the block at least every 200 um in y, each landing
 on every strap of its net that it crosses. The block itself draws no
 TopMetal2. Static IR drop was taken with one source on a strap of each net
-at every 200 um crossing: the worst drop is 0.046% of the supply on VDD and
-0.044% on VSS at the typical corner with the workload's activity (64.1 mW),
-against the block's share of 3%. The chip grid's own drop adds to it.
+at every 200 um crossing: the worst drop is 0.030% of the supply with the
+workload's activity at each corner (33.6 mW typical, 28.2 mW slow, 41.5 mW
+fast), against the block's share of 3%. The chip grid's own drop adds to it.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole die, one
 rectangle per layer, so the chip routes nothing across the block below
@@ -203,8 +215,9 @@ Clocks
 The chip's ``core_clk`` is shared with the merger and the other three
 copies, so the chip tree balances to the block's insertion. The figures
 below are the latest and earliest rising arrival at a register or macro
-clock pin, with sign-off's parasitics and the SDC's derates. Release 1.3
-keeps the clock tree of 1.2, and its clock check reads the same figures.
+clock pin, with sign-off's parasitics and the SDC's derates. The clock gates
+of release 2.0 are part of the tree, and these figures count the registers
+behind them.
 
 .. list-table::
    :header-rows: 1
@@ -215,34 +228,35 @@ keeps the clock tree of 1.2, and its clock check reads the same figures.
      - fast
      - limit: insertion / skew (ns)
    * - ``core_clk``
-     - 2.77 / 2.39
-     - 1.80 / 1.54
-     - 1.24 / 1.04
+     - 2.74 / 2.36
+     - 1.76 / 1.51
+     - 1.21 / 1.03
      - 3.0 / 0.6
    * - ``rx_clk``
-     - 1.69 / 1.62
-     - 1.11 / 1.06
-     - 0.78 / 0.73
+     - 1.51 / 1.46
+     - 0.99 / 0.95
+     - 0.70 / 0.65
      - 2.7 / 0.5
    * - ``out_clk``
-     - 1.39 / 1.35
-     - 0.92 / 0.89
-     - 0.64 / 0.61
+     - 1.05 / 1.04
+     - 0.72 / 0.70
+     - 0.52 / 0.51
      - 2.7 / 0.5
    * - ``apb_clk``
-     - 0.78 / 0.77
-     - 0.50 / 0.48
+     - 0.76 / 0.74
+     - 0.49 / 0.47
      - 0.34 / 0.32
      - none
    * - ``scan_clk`` (shift)
-     - 3.54 / 2.64
-     - 2.26 / 1.73
-     - 1.56 / 1.19
+     - 3.14 / 2.66
+     - 2.03 / 1.69
+     - 1.43 / 1.16
      - none
 
-The twelve macros are on the ``core_clk`` tree and see it between 2.39 and
-2.67 ns at slow. The figures include the 250 spare flip-flops (Spare cells
-and metal revision). Every port budget counts from the mean clock arrival at the
+The twelve macros are on the ``core_clk`` tree, ahead of every bank gate,
+and see it between 2.36 and 2.59 ns at slow. The 252 spare flip-flops see
+no clock in this base (Spare cells and metal revision), so the figures
+leave them out. In shift every bank gate is open through ``scan_en``. Every port budget counts from the mean clock arrival at the
 block's registers of that clock, so the chip times its side of each port
 from the clock edge at the block's pin, as the handed-off SDCs do.
 
@@ -308,38 +322,34 @@ and their enables are held off while ``scan_mode`` is 1.
 Spare cells and metal revision
 ------------------------------
 
-The base layers carry 125 spare islands for metal-only revisions, 2,500
-cells and 38,556 um2 in all (0.69% of the core). Each island holds two scan
-flip-flops with asynchronous reset, four NAND4, a NOR4, two NAND2, two NOR2,
-two inverters, a buffer, a MUX2, an XOR2, an AOI21, an OAI21, a tie-low cell
-and an antenna diode, in three neighbouring rows. The instances are named
-``spare_NNN_ROLE`` and the island's tie-low net ``spare_NNN_low``. The
-islands stand on a grid over every row that logic can use, the channels
-between the macros included, so that every register has a spare of each kind
-within 170 um. Their places are in the released DEF.
+The base layers carry 126 spare islands for metal-only revisions, 2,646
+cells and 42,751 um2 in all (0.77% of the core). Each island holds a scan
+clock gate, two scan flip-flops with asynchronous reset, four NAND4, a NOR4,
+two NAND2, two NOR2, two inverters, a buffer, a MUX2, an XOR2, an AOI21, an
+OAI21, a tie-low cell and an antenna diode, in three neighbouring rows. The
+instances are named ``spare_NNN_ROLE`` and the island's tie-low net
+``spare_NNN_low``. The islands stand on a grid over every row that logic
+can use, the channels between the macros included, so that every register
+has a spare of each kind within 170 um. Their places are in the released
+DEF.
 
-The spare flip-flops are clocked by the ``core_clk`` tree, or by the
-``apb_clk`` tree in the three islands beside the APB registers, and are reset
-by their domain's reset tree. They are timed, included in the clock and
-reset figures above, and are on no scan chain. Gate and flip-flop inputs are
-tied low and outputs are open, so the spares draw only leakage and the clock
-power of their flip-flops.
+The island's clock gate (``spare_NNN_cgate_0``) takes the ``core_clk``
+tree, or the ``apb_clk`` tree in the island beside the APB registers,
+and clocks the island's two flip-flops alone; its enable and test enable
+are on the tie-low, so in this base the spare flip-flops see no clock and
+draw no clock power. They are reset by their domain's reset tree and are on
+no scan chain. Gate inputs are tied low and outputs are open. A revision
+that uses the flip-flops moves the gate's enable in metal to the island's
+spare inverter, whose input is on the tie-low, or to logic; the revision
+rehearsal of this release did so for island 000 and timed its flip-flops
+(Runs, "Release 2.0").
 
-``ID`` bits 7:0 are the metal revision, 0x02 in this release. Each bit is
-wired to one cell of its own tie-high and tie-low pair (instances
-``u_apb_regs.u_revision.g_bit[N].u_bit.u_tie_high`` and ``u_tie_low``),
-which stand side by side next to the APB read multiplexer. A revision of
-the block that changes the ID moves those wires in metal; the chip sees it
-only in the register's value.
-
-Release 1.3 is metal revision 0x02 of release 1.2: ``DROPPED_BEATS``
-saturates at 0xFFFF, and ``ID`` reads 0x43505202. It is made of six spares
-of island 082 (four NAND4, the NOR4 and the MUX2) and new wiring on Metal1
-to Metal3, so those six cells are no longer spare. The base layers and
-Metal4 and above are those of 1.2. A chip team that holds release 1.2 gets
-anew the netlist, the parasitics, the timing models and the GDS. The
-abstract LEF, the pins, their order and the outline stay as in 1.2; the
-LEF is the same file byte for byte (Runs, "Release 1.3").
+``ID`` bits 7:0 are the metal revision, 0x02 in this release, as in 1.3.
+Each bit is wired to one cell of its own tie-high and tie-low pair
+(instances ``u_apb_regs.u_revision.g_bit[N].u_bit.u_tie_high`` and
+``u_tie_low``), which stand side by side next to the APB read multiplexer.
+A revision of the block that changes the ID moves those wires in metal and
+takes 0x03 next; the chip sees it only in the register's value.
 
 Not checked
 -----------
@@ -354,8 +364,9 @@ Not checked
   orientation than R0 may see those markers in the block too.
 - The density rules were not run. The metal fill that they need is left to
   the chip.
-- The power figure and the IR drop are at the typical corner only, with the
-  workload run's activity.
+- The power and IR drop figures are those of the workload run's activity at
+  each corner. The operating-point figure (one 512-beat frame every 10 us)
+  comes from the project's own activity run, not from sign-off.
 - Crosstalk was not analysed, and no sign-off check covers it. Reset nets
   longer than 200 um are routed at twice the minimum spacing, after the
   router's estimate warned about a 337 um reset net between the bin

@@ -306,9 +306,10 @@ Power at the typical corner is at most 48 mW on the testbench's
 is 25% below that release. The figure is sign-off's power check: the whole
 run, the typical corner, and the TopMetal2 crossings of "Power grid and
 routing" as the sources. Power and static IR drop are also reported at the
-slow and fast corners, with the drop within 3% of the supply at each. Power is further reported at the operating point of one
-512-beat frame every 10 us (100 kHz), from an activity run of the project's
-own at that rate.
+slow and fast corners, with the drop within 3% of the supply at each.
+Power is further reported at the operating point of one 512-beat frame
+every 10 us (100 kHz), from an activity run of the project's own at that
+rate (``tests/power``, method in its testbench's header).
 
 Release 1.3 drew 64.1 mW on the same run:
 
@@ -344,20 +345,26 @@ metal revision").
      - static IR drop, worst rail
    * - ``workload``
      - typical
-     - [[FIGURE: release 2.0 power on the workload run at the typical corner, mW]]
-     - [[FIGURE: release 2.0 static IR drop at the typical corner, % of supply]]
+     - 33.6
+     - 0.030% (0.36 mV)
    * - ``workload``
      - slow
-     - [[FIGURE: release 2.0 power on the workload run at the slow corner, mW]]
-     - [[FIGURE: release 2.0 static IR drop at the slow corner, % of supply]]
+     - 28.2
+     - 0.030% (0.33 mV)
    * - ``workload``
      - fast
-     - [[FIGURE: release 2.0 power on the workload run at the fast corner, mW]]
-     - [[FIGURE: release 2.0 static IR drop at the fast corner, % of supply]]
+     - 41.5
+     - 0.030% (0.40 mV)
    * - one frame every 10 us
      - typical
-     - [[FIGURE: release 2.0 power at the operating point from the project's activity run, mW]]
+     - 62.8
      - not reported
+
+The workload's 48 mW target holds with pixels arriving 14% of the time. At
+the operating point a frame of 512 beats arrives every 10 us, so pixels
+arrive 51% of the time, the gated banks are open far more often and the
+memories work harder: 62.8 mW, against 86.5 mW for release 1.3 by the same
+method.
 
 Scan
 ----
@@ -482,8 +489,8 @@ The placeable rows cover 2.97 mm2. At 140 um the grid alone would give about
 count to about 125, and of eight grid origins the stage keeps the one that
 needs the fewest islands. The clock gates add about 3,900 um2, 0.07% of the
 core, which the enable multiplexers removed by clock gating pay for. The
-release 2.0 layout has 127 islands, 2,667 cells and 43,090 um2 (0.77% of
-the core), and placed utilization with the spares is 62.59%, under the 63%
+release 2.0 layout has 126 islands, 2,646 cells and 42,751 um2 (0.77% of
+the core), and placed utilization with the spares is 62.54%, under the 63%
 limit (release 1.3: 125 islands, 2,500 cells, 62.96%).
 
 ``ID`` bits 7:0 are the metal revision. Each bit comes from its own pair of

@@ -267,6 +267,42 @@ macros.
      - 0
      - 1.832
      - "Release 1.3", "Kit's full DRC deck on the release 1.3 layout"
+   * - release 2.0, first layout with the clock gates (a3677c3 and 2a0d3d1)
+     - sign-off PASS; own clock check failed (core_clk 3.097 ns)
+     - +0.45
+     - 0.00
+     - +0.01 (functional, fast)
+     - not read
+     - 0
+     - 1.781
+     - "Release 2.0", section Layouts
+   * - release 2.0, clock roots held (099a126), recorded
+     - sign-off PASS (record), own checks passed
+     - +0.24
+     - 0.00
+     - +0.12 (functional, fast)
+     - not read
+     - 0
+     - 1.795
+     - "Release 2.0"
+   * - release 2.0, first release run (e5efb7c), pins placed again
+     - release sign-off (PASS); not released
+     - +0.24
+     - 0.00
+     - +0.12 (functional, fast)
+     - not read
+     - 0
+     - 1.795
+     - "Release 2.0", section Layouts
+   * - release 2.0, pins of release 1.3 (665d4d9)
+     - release sign-off (PASS), recorded first; released
+     - +0.39
+     - 0.00
+     - +0.03 (functional, fast)
+     - not read
+     - 0
+     - 1.773
+     - "Release 2.0"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
 ``gds`` (the final DEF, netlist and GDS, after the ECO stage),

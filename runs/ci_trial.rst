@@ -111,3 +111,11 @@ for byte (SHA-256 8fe003e77163...). The floorplan step passed both passes,
 the layout step read setup +0.388 ns and hold +0.104 ns, and the function
 step passed coverage and mutants (27 of 30, 16 of 20) with the new bench run
 in it.
+
+Release 2.0 was tried the same way from a fresh clone of 665d4d9, the
+commit of its release run, with an empty ``HOME``: all 8 steps passed in
+1,313 s (22 minutes). The flow step synthesizes ``rtl/`` directly and its
+DEF was the release's byte for byte (SHA-256 fe3d0273972c...). The unit
+step ran the six unit benches, the new top-level and bank merge benches
+among them; the floorplan step passed every item at 62.54% utilization;
+the function step passed coverage and mutants (27 of 30, 17 of 20).
