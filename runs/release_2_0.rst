@@ -230,7 +230,8 @@ the router's session, which lacks the commands that set a pin's activity
 (exit 2, its simulation and activity had passed: 1,025 events in the four
 frames); its activity was then read with the release run's typical SPEF in
 OpenROAD on the release DEF, as ``make power-point`` now does (commit
-31e0ad2).
+31e0ad2); that target on the main build, whose DEF is the release's, gave
+the same 62.839 mW.
 
 Gating report
 -------------
