@@ -113,7 +113,9 @@ VIEWS_CORNERS := slow:slow_1p08V_125C:1.12 typ:typ_1p20V_25C:1 fast:fast_1p32V_m
 # Parasitics are extracted from the DEF as sign-off extracts them, and sign-off's own file stands in
 # for a corner's wherever the two agree but for the date. Each SDC and timing model is written in a
 # session with one corner loaded, and the models from the func SDC without its driving cells. The
-# reset report is timed with the parasitics of the views.
+# model writer leaves the clock tree path tables nominal, so each model's tables are then scaled by
+# the derates of the SDC that it was written from. The reset report is timed with the parasitics of
+# the views.
 views: $(VIEWS_LAYOUT)
 	rm -rf $(VIEWS) $(VIEWS_RUN) && mkdir -p $(VIEWS) $(VIEWS_RUN)
 	cp $(VIEWS_DB_DIR)/6_final.gds $(VIEWS)/cpr.gds
@@ -145,9 +147,12 @@ views: $(VIEWS_LAYOUT)
 	  lef=$$([ $$corner = slow ] && echo VIEW_LEF=$(VIEWS)/cpr.lef); \
 	  grep -v set_driving_cell $(VIEWS)/cpr_func_$$corner.sdc > $(VIEWS_RUN)/model_$$corner.sdc; \
 	  env VIEW_CORNER=$$corner VIEW_DB=$(VIEWS_DB_DIR)/6_final.odb VIEW_SDC=$(VIEWS_RUN)/model_$$corner.sdc \
-	    VIEW_SPEF=$(VIEWS)/cpr_$$corner.spef VIEW_LIB=$(VIEWS)/cpr_$$corner.lib $$lef \
+	    VIEW_SPEF=$(VIEWS)/cpr_$$corner.spef VIEW_LIB=$(VIEWS_RUN)/model_$$corner.lib $$lef \
 	    $(PNR_EXE) -no_init -threads 3 -exit flow/views.tcl > $(VIEWS_RUN)/model_$$corner.log 2>&1 \
-	    && test -s $(VIEWS)/cpr_$$corner.lib || { tail $(VIEWS_RUN)/model_$$corner.log; exit 1; }; \
+	    && test -s $(VIEWS_RUN)/model_$$corner.lib || { tail $(VIEWS_RUN)/model_$$corner.log; exit 1; }; \
+	  python3 flow/views_insertion.py $(VIEWS_RUN)/model_$$corner.sdc $(VIEWS_RUN)/model_$$corner.lib \
+	    $(VIEWS)/cpr_$$corner.lib > $(VIEWS_RUN)/insertion_$$corner.log 2>&1 \
+	    && tail -1 $(VIEWS_RUN)/insertion_$$corner.log || { cat $(VIEWS_RUN)/insertion_$$corner.log; exit 1; }; \
 	done
 	test -s $(VIEWS)/cpr.lef
 	mkdir -p $(VIEWS_RUN)/parasitics

@@ -67,29 +67,112 @@ models describe the ``func`` mode only: ``scan_clk``, ``scan_en`` and
 ``scan_mode`` have no arcs, and shift timing at the chip uses the netlist
 with the SPEF of the corner.
 
-The setup and hold arcs include the block's 5% on-chip variation. The
-clock-to-output arcs and the insertion (clock tree path) tables are nominal.
-The chip's own derates then apply to the clock-to-output arcs, but the timer
-applies no derate to a model's insertion, so at the chip a model's insertion
-reads about 5% short of flat timing with derates (2.61 against 2.74 ns for
-the latest core_clk register at slow). Chip-level balancing of ``core_clk``
-should use the derated figures in `Clocks`_. Exceptions that name inner pins
-(the bounds on crossings between clocks) are left out of the models, and the
-reset ports have a setup arc to ``core_clk`` in place of the SDC's 4 ns
-bound.
+Every arc is timed on the routed netlist with sign-off's SPEF of its corner,
+which is the SPEF of the views, and with the derates of the functional
+constraints (0.95 early and 1.05 late on cell and net delay). An arc starts or ends at
+the block's pin with no driving cell and no wire outside the block, so the
+chip's own driver, wire and load count at the chip through the slew and load
+indices of the tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 18 22 20
+
+   * - arc
+     - Liberty timing type
+     - table index
+     - block's derates in the model
+     - at the chip
+   * - input setup
+     - ``setup_rising``
+     - clock and data slew at the pins
+     - late on the data path, early on the clock path
+     - read as it stands
+   * - input hold
+     - ``hold_rising``
+     - clock and data slew at the pins
+     - early on the data path, late on the clock path
+     - read as it stands
+   * - clock to output, late and early
+     - ``rising_edge``, the early tables in the groups with an
+       ``sdf_cond``
+     - clock slew and output load
+     - none
+     - the chip's cell delay derate applies
+   * - latest and earliest insertion
+     - ``max_clock_tree_path`` and ``min_clock_tree_path`` on each clock pin
+     - clock slew at the pin
+     - late on the latest, early on the earliest
+     - added to the clock's latency as it stands
+   * - pulse width and period
+     - ``min_pulse_width`` and ``minimum_period`` on each clock pin
+     - clock slew at the pin
+     - included
+     - read as it stands
+
+The model writer leaves the insertion tables nominal, whatever form the
+derates take in the SDC. The views flow therefore multiplies every value of
+the ``max_clock_tree_path`` tables by the late derate and every value of the
+``min_clock_tree_path`` tables by the early derate, both read from the SDC
+that the model was written from, and states the factors in a comment on the
+model's second line. The step stops if that SDC gives no derate for clock
+paths, gives cell and net delay different factors (a table holds both), or
+if the model has no such table. It is applied at slow, typical and fast.
+
+A chip should time the block with the same derates on cell and net delay
+(0.95 early, 1.05 late). The clock-to-output arcs then match flat timing,
+and the other arcs already carry the block's derates, which the chip's cell
+and net derates do not reach. A chip with other derates gets its own on the
+clock-to-output arcs and the block's 5% on every other arc, and must not add
+a ``-cell_check`` derate on the block, since that would count the block's
+variation twice. The latest insertion is that of `Clocks`_ (2.74 ns for
+``core_clk`` at slow), and ``core_clk`` at the chip is balanced to it. The
+earliest insertion is the earliest arrival with the early derate (2.14 ns),
+which lies below the earliest figure of `Clocks`_ (2.36 ns), since that
+figure is read with the late derate for skew. A tool that balances on
+nominal delays reads the latest insertion 5% long.
+
+Exceptions that name inner pins (the bounds on crossings between clocks) are
+left out of the models, and the reset ports have a setup arc to
+``core_clk`` in place of the SDC's 4 ns bound.
 
 ``make check-views`` links the LEF and each model under a one-instance top,
 reads every handed-off SDC on it, and compares each model at slow and fast
-with flat timing of the routed netlist and the same corner's SPEF: input
-setup and hold per port group, clock-to-output early and late per output
-group, and the earliest and latest register insertion of each clock
-(without derates, as the models give it). A figure that differs from flat
-timing by more than 20 ps fails. Table lookup between points, a port's wire
-taken as a pin load, and the four antenna diodes that the routed netlist
-leaves out each move a figure by a few picoseconds, and 20 ps is less than
-half the 50 ps hold uncertainty, so an error within it stays covered at the
-chip. In the release run every one of the 66 items passed, and the largest
-difference was 9 ps (setup of the APB inputs at slow).
+with flat timing of the routed netlist, the same corner's SPEF and the
+derates of the functional constraints: input setup and hold per port group,
+clock-to-output early and late per output group, and the earliest and latest
+register insertion of each clock. A figure that differs from flat timing by
+more than 20 ps fails. Table lookup between points, a port's wire taken as a
+pin load, and the four antenna diodes that the routed netlist leaves out
+each move a figure by a few picoseconds, and 20 ps is less than half the
+50 ps hold uncertainty, so an error within it stays covered at the chip. On
+the release 2.0 layout every one of the 66 items passed (Runs, "Derated
+insertion in the timing models").
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind of arc
+     - largest difference from flat timing (ps)
+     - where
+   * - input setup
+     - +8.9
+     - APB inputs, slow
+   * - input hold
+     - -3.8
+     - ``frame_trigger``, slow
+   * - clock to output, late
+     - -2.6
+     - event outputs, slow
+   * - clock to output, early
+     - +1.1
+     - APB outputs, slow
+   * - earliest insertion
+     - +1.3
+     - ``rx_clk``, slow
+   * - latest insertion
+     - -2.7
+     - ``out_clk``, slow
 
 .. list-table::
    :header-rows: 1
@@ -98,20 +181,20 @@ difference was 9 ps (setup of the APB inputs at slow).
      - model insertion, slow: earliest / latest (ns)
      - fast
    * - ``core_clk``
-     - 2.25 / 2.61
-     - 0.98 / 1.15
+     - 2.14 / 2.74
+     - 0.93 / 1.21
    * - ``rx_clk``
-     - 1.39 / 1.44
-     - 0.62 / 0.67
+     - 1.32 / 1.52
+     - 0.59 / 0.70
    * - ``out_clk``
-     - 0.99 / 1.01
-     - 0.49 / 0.50
+     - 0.94 / 1.05
+     - 0.46 / 0.52
    * - ``apb_clk``
-     - 0.70 / 0.73
-     - 0.31 / 0.32
+     - 0.67 / 0.76
+     - 0.29 / 0.34
 
-These are the models' own nominal figures, as ``make check-views`` read them
-from the release run's views.
+These are the models' derated figures at the block's clock pins, driven by
+the SDC's driving cell, as ``make check-views`` read them.
 
 Physical
 --------
@@ -373,3 +456,5 @@ Not checked
   columns; with the spacing its estimate at global route warns about none.
 - ``make check-views`` checks the LEF's pins and supplies, not its
   obstructions, which were only read from the file.
+- The typical model is written and scaled as the others, but only the slow
+  and fast models are compared with flat timing.

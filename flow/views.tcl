@@ -26,6 +26,8 @@ read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
+# The clock tree path tables come out nominal whatever form the derates take, while the setup and
+# hold arcs carry them. The views flow scales those tables afterwards.
 write_timing_model -library_name cpr_$corner -cell_name cpr $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

@@ -161,6 +161,7 @@ if {![info exists ::env(CHECK_VIEWS_SESSION)]} {
   }
 
   # model against flat timing
+  set largest [dict create]
   foreach corner $corners {
     puts [format "\n     %-38s %9s %9s %9s" "$corner item" flat view difference]
     if {![dict exists $figures $corner]} {
@@ -178,12 +179,17 @@ if {![info exists ::env(CHECK_VIEWS_SESSION)]} {
         set view [dict get $sides view]
         set difference [expr {$view - $flat}]
         set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
-        if {[string match insertion_* $kind]} {
-          set verdict INFO
-        }
         report $verdict "$corner $label" [format "%9.4f %9.4f %+9.4f ns" $flat $view $difference]
+        if {![dict exists $largest $kind] || abs($difference) > abs([lindex [dict get $largest $kind] 0])} {
+          dict set largest $kind [list $difference "$corner $item"]
+        }
       }
     }
+  }
+  puts ""
+  dict for {kind worst} $largest {
+    lassign $worst difference where
+    report INFO "largest [string map {_ { }} $kind]" [format "%+.4f ns at %s" $difference $where]
   }
   puts "\ncheck views: [expr {[clock seconds] - $started}] s, tolerance [format %.0f [expr {$tolerance * 1000}]] ps"
   puts "$passes passed, $failures failed"
@@ -412,20 +418,6 @@ foreach clock $clocks {
   }
 }
 
-# The SDC's derates do not reach the insertion that a model gives in its clock tree paths, so
-# the model's insertion is nominal and is judged against flat insertion without derates; the
-# derated figures above are shown for information.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
-foreach clock $clocks {
-  lassign [insertion $clock] early late
-  if {$early ne ""} {
-    puts "FIGURE nominal_insertion_early $clock $early"
-    puts "FIGURE nominal_insertion_late $clock $late"
-  }
-}
 report INFO "figures $side $corner" "[expr {[clock seconds] - $began}] s"
 
 puts "DONE $side $corner"
