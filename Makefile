@@ -31,7 +31,7 @@ help:
 	@echo "check-floorplan floorplan and scan targets on the placed layout"
 	@echo "equiv           equivalence of the last netlist with the RTL"
 	@echo "check-clocks    insertion, skew and clock slew per clock, corner and mode"
-	@echo "clock-tree-report buffers, gates, levels, wire and power of each clock tree"
+	@echo "clock-tree-report buffers, gates, levels, wire per rule and power of each clock tree, spacing beside ruled nets"
 	@echo "reset-report    recovery and removal per reset domain at slow and fast"
 	@echo "worst-paths     three worst setup and hold paths per clock group, after sign-off"
 	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
@@ -173,11 +173,23 @@ check-clocks: gds
 	CLOCK_CHECK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) \
 	  $(PNR_EXE) -no_init -exit scripts/check_clocks.tcl
 
-# the clock tree per domain, with the power of its buffers and gates from sign-off's last run
+# The clock tree per domain, with the power of its buffers and gates from sign-off's last run and
+# its wire per routing rule, then the spacing drawn beside every net with a non-default rule.
+# CLOCK_TREE_DB, CLOCK_TREE_DEF and CLOCK_TREE_POWER may name another layout, such as a release's.
+CLOCK_TREE_DB ?= $(FINAL_RESULTS)/6_final.odb
+CLOCK_TREE_DEF ?= $(FINAL_RESULTS)/6_final.def
+CLOCK_TREE_POWER ?= $(SIGNOFF_OUT)/cpr/power/instances.tsv
+CLOCK_SPACING_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SYNTH_LEFS)
+
 clock-tree-report: gds
-	CLOCK_TREE_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_TREE_POWER=$(SIGNOFF_OUT)/cpr/power/instances.tsv \
-	  $(PNR_EXE) -no_init -exit scripts/clock_tree_report.tcl > build/clock_tree.txt; \
-	  status=$$?; cat build/clock_tree.txt; ! grep -q '^FAIL' build/clock_tree.txt && exit $$status
+	mkdir -p build
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_POWER=$(CLOCK_TREE_POWER) \
+	  $(PNR_EXE) -no_init -threads 1 -exit scripts/clock_tree_report.tcl > build/clock_tree.txt; \
+	  tree=$$?; \
+	  $(PYTHON_EXE) scripts/clock_spacing.py $(CLOCK_TREE_DEF) build/clock_spacing.tsv $(CLOCK_SPACING_LEFS) \
+	    > build/clock_spacing.txt 2>&1; \
+	  spacing=$$?; cat build/clock_tree.txt build/clock_spacing.txt; \
+	  ! grep -q '^FAIL' build/clock_tree.txt build/clock_spacing.txt && [ $$tree = 0 ] && [ $$spacing = 0 ]
 
 reset-report: gds
 	RESET_REPORT_DB=$(FINAL_RESULTS)/6_final.odb RESET_REPORT_OUT=build/reset_report.txt \
