@@ -11,11 +11,16 @@ export PRE_CTS_TCL = $(CPR_ROOT)/flow/clock_roots.tcl
 # banks short: at 200 um it took 29 levels and 4.5 ns.
 # The skew bound keeps the tree from trading skew for slack, with room for routing under the
 # 0.5 ns of rx_clk and out_clk.
+# Every level above the leaves gets the builder's double-spacing rule while the tree is built,
+# so that the tree is balanced with it; leaf nets keep the default rule.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 1000
 CTS_MAX_SKEW = 0.25
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -apply_ndr full
+
+# clock nets above the leaves that span more than this many microns also get double width
+export CPR_CLOCK_TRUNK_LENGTH = 400
 
 # timing repair after the tree, once port budgets count from it
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -5,6 +5,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] clock_rules.tcl]
+
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(CPR_FLOW_SDC)

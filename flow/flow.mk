@@ -71,7 +71,7 @@ $(FLOW_NETLIST): $(FLOW_RESULTS)/synth.inputs
 # removes the stages that follow from it
 FLOORPLAN_SETTINGS := flow/config.mk flow/revision_cells.tcl flow/floorplan_done.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_places.tcl flow/pdn.tcl flow/tracks.tcl
 PLACE_SETTINGS := flow/place_start.tcl flow/place_hooks.tcl flow/read_registers.tcl flow/clock_source.tcl flow/scan_chains.tcl flow/spares.tcl flow/revision_places.tcl flow/detail_place_done.tcl flow/scan_enable.tcl flow/port_buffers.tcl
-CLOCK_TREE_SETTINGS := flow/clock_tree.mk flow/clock_roots.tcl flow/clock_tree_done.tcl flow/scan_clock_balance.tcl
+CLOCK_TREE_SETTINGS := flow/clock_tree.mk flow/clock_roots.tcl flow/clock_tree_done.tcl flow/clock_rules.tcl flow/scan_clock_balance.tcl
 ROUTING_SETTINGS := flow/routing.mk flow/global_route.tcl flow/global_route_done.tcl
 
 # a changed stamp removes the stages that follow from its settings
