@@ -11,7 +11,7 @@ include tools/equiv.mk
 
 .PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
   check-topmetal2 scan-shift four-state own-checks views check-views revision-rehearsal clock-tree-report \
-  power-report gating-report power-point signoff ci
+  power-report gating-report power-point crosstalk-bound signoff ci
 
 help:
 	@echo "lint            lint the RTL"
@@ -34,6 +34,7 @@ help:
 	@echo "clock-tree-report buffers, gates, levels, wire per rule and power of each clock tree, spacing beside ruled nets"
 	@echo "reset-report    recovery and removal per reset domain at slow and fast"
 	@echo "worst-paths     three worst setup and hold paths per clock group, after sign-off"
+	@echo "crosstalk-bound setup and hold with coupling doubled or removed, glitch bound of clock, reset, scan_en nets"
 	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
 	@echo "scan-shift      shift through every scan chain of the final netlist"
 	@echo "four-state      no unknown control output after reset, RTL and final netlist"
@@ -204,6 +205,18 @@ worst-paths: gds
 	WORST_PATHS_DB=$(FINAL_RESULTS)/6_final.odb WORST_PATHS_SPEF_DIR=$(SIGNOFF_OUT)/cpr/parasitics \
 	  WORST_PATHS_OUT=build/worst_paths.txt $(PNR_EXE) -no_init -exit scripts/worst_paths.tcl
 
+# Sign-off's parasitics are read twice, with coupling doubled for the late side and removed for the
+# early one. They must be those of a sign-off run of this very DEF. The database and parasitics can
+# be those of another layout, and then the flow is not run.
+CROSSTALK_DB ?= $(FINAL_RESULTS)/6_final.odb
+CROSSTALK_SPEF_DIR ?= $(SIGNOFF_SPEF_DIR)
+CROSSTALK_LAYOUT := $(if $(filter $(abspath $(FINAL_RESULTS)/6_final.odb),$(abspath $(CROSSTALK_DB))),gds)
+
+crosstalk-bound: $(CROSSTALK_LAYOUT)
+	@test -n "$(CROSSTALK_SPEF_DIR)" || { echo "FAIL crosstalk bound: no sign-off parasitics of this layout"; exit 1; }
+	CROSSTALK_DB=$(CROSSTALK_DB) CROSSTALK_SPEF_DIR=$(CROSSTALK_SPEF_DIR) CROSSTALK_OUT=build/crosstalk_bound.txt \
+	  $(PNR_EXE) -no_init -threads 1 -exit scripts/crosstalk_bound.tcl
+
 check-topmetal2: gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds
 
@@ -214,7 +227,7 @@ four-state: gds
 	bash scripts/four_state/run.sh rtl
 	bash scripts/four_state/run.sh $(FINAL_RESULTS)/6_final.v
 
-own-checks: check-floorplan check-clocks reset-report check-topmetal2 scan-shift four-state equiv
+own-checks: check-floorplan check-clocks reset-report check-topmetal2 scan-shift four-state crosstalk-bound equiv
 
 # the whole sign-off: the command, then the project's own checks; both must pass
 # SIGNOFF_FLAGS takes --release for a release run, or --record in a run of its own, since the

@@ -434,6 +434,42 @@ Each bit is wired to one cell of its own tie-high and tie-low pair
 A revision of the block that changes the ID moves those wires in metal and
 takes 0x03 next; the chip sees it only in the register's value.
 
+Crosstalk
+---------
+
+No crosstalk-aware timer was run. Instead, the routed block is timed
+against a bound with sign-off's parasitics read twice in on-chip-variation
+analysis: every coupling capacitance counted twice for the late side and
+counted as zero for the early side, over every net, the clock nets
+included. Setup takes the launch clock and data late and the capture clock
+early, and hold the reverse, with the SDC's derates and uncertainties and
+with clock reconvergence pessimism removal on. ``make crosstalk-bound``
+writes the figures to ``build/crosstalk_bound.txt``. The bound assumes that
+every neighbour switches against every path at the worst moment, so it is
+pessimistic. It leaves out timing windows and aggressor alignment, and it
+propagates no noise through a gate. The extraction folds coupling beyond
+the minimum spacing into ground, so double-spaced wires and wires beside
+fill show no coupling to scale, and couplings below 0.1 fF are grounded.
+
+On release 2.0 the bound fails in ``func``. Setup at slow goes from +0.386
+to -0.753 ns and hold at fast from +0.033 to -0.033 ns, and 28 endpoints
+fall below zero: 11 for setup (eight of them the calibration mailbox's read
+register) and 17 for hold (all inputs of calibration memories 0 to 3). In
+``shift`` setup at slow keeps +2.642 ns and hold at fast +0.025 ns. The loss
+lies on long data wires with weak drivers. On the failing paths the data
+moves by 0.44 to 1.83 ns at slow and by 0.019 to 0.120 ns at fast, and the
+clocks by at most 0.071 ns (Runs, "Crosstalk bound on the release 2.0
+layout").
+
+The same run gives each clock, asynchronous reset and ``scan_en`` net a
+glitch bound of the supply times its share of coupling in ground, coupling
+and pin capacitance, which treats the net as floating. The worst figures
+are 0.36 V on a clock net, 0.50 V on a reset net and 0.62 V on a ``scan_en``
+net at slow (1.08 V), and 0.38, 0.58 and 0.69 V at fast (1.32 V). At slow
+7 clock, 25 reset and 106 ``scan_en`` nets lie above a quarter of the
+supply. No bound that counts the driver's holding resistance was applied,
+so these nets are open.
+
 Not checked
 -----------
 
@@ -450,10 +486,11 @@ Not checked
 - The power and IR drop figures are those of the workload run's activity at
   each corner. The operating-point figure (one 512-beat frame every 10 us)
   comes from the project's own activity run, not from sign-off.
-- Crosstalk was not analysed, and no sign-off check covers it. Reset nets
-  longer than 200 um are routed at twice the minimum spacing, after the
-  router's estimate warned about a 337 um reset net between the bin
-  columns; with the spacing its estimate at global route warns about none.
+- Crosstalk is covered only by the bound in Crosstalk, which no sign-off
+  check runs. Reset nets longer than 200 um are routed at twice the minimum
+  spacing, after the router's estimate warned about a 337 um reset net
+  between the bin columns; with the spacing its estimate at global route
+  warns about none.
 - ``make check-views`` checks the LEF's pins and supplies, not its
   obstructions, which were only read from the file.
 - The typical model is written and scaled as the others, but only the slow
