@@ -1,14 +1,15 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set flow_dir [file dirname [file normalize [info script]]]
-set input $::env(RESULTS_DIR)/5_3_fillcell.odb
-set output $::env(RESULTS_DIR)/5_4_eco.odb
-set work $::env(OBJECTS_DIR)/eco
-set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
+set input $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+set work $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)
+set report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT).rpt
+set last_round [expr {$::env(ECO_LAST_ROUND) == 1}]
 set started [clock seconds]
 file delete -force $work
 file mkdir $work $::env(REPORTS_DIR)
-file delete -force $output $output.tmp $::env(RESULTS_DIR)/5_4_eco-failed.odb $report_file
+file delete -force $output $output.tmp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)-failed.odb $report_file
 
 set modes {func shift}
 set corners {slow fast}
@@ -19,24 +20,32 @@ foreach corner $corners {
 }
 read_db $input
 
-# Parasitics as sign-off extracts them: with the kit's cut resistances, a tenth of which are in
-# the technology LEF, and with the wire capacitance scaled by 1.12 at the slow corner and by
-# 0.88 at the fast one, which the SPEF's capacitance unit carries.
+# Parasitics as sign-off extracts them, from the DEF in OpenROAD with the kit's cut resistances,
+# and with the wire capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one,
+# which the SPEF's capacitance unit carries. The layout tool's own extraction gives nearly the
+# same total capacitance but about twice the coupling, which the crosstalk bound would double.
 proc extract {name} {
-  set tech [ord::get_db_tech]
-  set kept {}
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    set cut [$tech findLayer $layer]
-    dict set kept $layer [$cut getResistance]
-    $cut setResistance $ohms
+  write_def $::work/$name.def
+  set log $::work/extract_$name.log
+  if {[catch {exec env VIEW_DEF=$::work/$name.def VIEW_SPEF=$::work/$name.spef \
+      openroad -no_init -threads 1 -exit $::flow_dir/views_parasitics.tcl > $log 2>@1} message]
+      || ![file exists $::work/$name.spef]} {
+    error "eco: extraction of $name failed ($message), see $log"
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::work/$name.spef
-  dict for {layer ohms} $kept {
-    [$tech findLayer $layer] setResistance $ohms
-  }
+  file delete $::work/$name.def
 
+  scale_corners $name
+}
+
+# Each round notes which of its parasitics belong to the layout it wrote, so that the next round
+# reads them again and extracts only after its own changes.
+proc note_parasitics {layout name} {
+  set channel [open $::work/parasitics.for w]
+  puts $channel [list $layout [file size $layout] [file mtime $layout] $::work/$name.spef]
+  close $channel
+}
+
+proc scale_corners {name} {
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set source [open $::work/$name.spef]
     set target [open $::work/${name}_$corner.spef w]
@@ -56,51 +65,73 @@ proc extract {name} {
   }
 }
 
-# One session for each mode and corner, as in sign-off. The port budgets take the register
-# nearest the mean clock arrival over all corners of a session, so a session with both corners
-# times the ports against other registers than sign-off does.
+# One session for each mode, corner and set of parasitics, as in sign-off. The port budgets take
+# the register nearest the mean clock arrival over all corners of a session, so a session with
+# both corners times the ports against other registers than sign-off does. The nominal set is
+# sign-off's; the bound set counts every coupling twice for late and as zero for early timing.
 set figure_names {setup_slack setup_tns setup_failing hold_slack hold_tns hold_failing
   slew_failing capacitance_failing fanout_failing slew_headroom capacitance_headroom fanout_headroom}
+set sets {nominal bound}
+
+# Hold fails below 0.01 ns, a guard against the few picoseconds that the repair's placement and
+# routing can still move a path after the check.
+set hold_guard 0.01
 
 proc check {layout name} {
   set figures {}
   set limit_nets {}
-  foreach mode $::modes {
-    foreach corner $::corners {
-      set ::env(ECO_CHECK_DB) $layout
-      set ::env(ECO_CHECK_SPEF) $::work/${name}_$corner.spef
-      set ::env(ECO_CHECK_MODE) $mode
-      set ::env(ECO_CHECK_CORNER) $corner
-      set log $::work/check_${name}_${mode}_$corner.log
-      set status [catch {exec [info nameofexecutable] -no_init -threads $::env(NUM_CORES) \
-        -exit $::flow_dir/eco_check.tcl > $log 2>@1} message]
-      set channel [open $log]
-      set text [read $channel]
-      close $channel
-      if {$status || ![regexp -line {^eco check done$} $text]} {
-        error "eco: the $mode $corner check of $layout ended early ($message), see $log"
-      }
-      foreach figure $::figure_names {
-        if {![regexp -line "^eco figure $mode $corner $figure (\\S+)\$" $text -> value]} {
-          error "eco: no $figure in the $mode $corner check, see $log"
+  set victims {}
+  set glitches {}
+  foreach set $::sets {
+    foreach mode $::modes {
+      foreach corner $::corners {
+        set ::env(ECO_CHECK_DB) $layout
+        set ::env(ECO_CHECK_SPEF) $::work/${name}_$corner.spef
+        set ::env(ECO_CHECK_MODE) $mode
+        set ::env(ECO_CHECK_CORNER) $corner
+        set ::env(ECO_CHECK_SET) $set
+        set ::env(ECO_HOLD_GUARD) $::hold_guard
+        set log $::work/check_${name}_${set}_${mode}_$corner.log
+        set status [catch {exec [info nameofexecutable] -no_init -threads $::env(NUM_CORES) \
+          -exit $::flow_dir/eco_check.tcl > $log 2>@1} message]
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {$status || ![regexp -line {^eco check done$} $text]} {
+          error "eco: the $set $mode $corner check of $layout ended early ($message), see $log"
         }
-        dict set figures $mode $corner $figure $value
-      }
-      foreach {line net} [regexp -all -inline -line "^eco limit $mode $corner (\\S+)\$" $text] {
-        dict set limit_nets $net 1
+        set names $::figure_names
+        if {$set eq "bound"} {
+          lappend names bound_failing glitch_failing
+        }
+        foreach figure $names {
+          if {![regexp -line "^eco figure $mode $corner $set $figure (\\S+)\$" $text -> value]} {
+            error "eco: no $figure in the $set $mode $corner check, see $log"
+          }
+          dict set figures $set $mode $corner $figure $value
+        }
+        if {$set eq "nominal"} {
+          foreach {line net} [regexp -all -inline -line "^eco limit $mode $corner (\\S+)\$" $text] {
+            dict set limit_nets $net 1
+          }
+        }
+        foreach {line net} [regexp -all -inline -line "^eco victim $mode $corner (\\S+)\$" $text] {
+          dict set victims $net 1
+        }
+        foreach {line net} [regexp -all -inline -line "^eco glitch $mode $corner \\S+ (\\S+) \\S+\$" $text] {
+          dict set glitches $net 1
+        }
       }
     }
   }
-  list $figures [dict keys $limit_nets]
+  list $figures [dict keys $limit_nets] [dict keys $victims] [dict keys $glitches]
 }
 
-# Hold fails below 0.01 ns, since this extraction reads hold at the fast corner up to about 3 ps
-# better than sign-off does on this block. Setup reads worse than in sign-off and needs no guard.
-set hold_guard 0.01
-
+# Nominal setup, hold and limits are judged at both corners. The bound judges setup at slow and
+# hold at fast, and the glitch bound at both.
 proc failing {figures} {
   set found {}
-  dict for {mode by_corner} $figures {
+  dict for {mode by_corner} [dict get $figures nominal] {
     dict for {corner values} $by_corner {
       if {[dict get $values setup_failing] > 0} {
         dict set found setup 1
@@ -115,21 +146,44 @@ proc failing {figures} {
       }
     }
   }
+  dict for {mode by_corner} [dict get $figures bound] {
+    dict for {corner values} $by_corner {
+      if {$corner eq "slow" && [dict get $values setup_slack] < 0} {
+        dict set found setup 1
+        dict set found crosstalk 1
+      }
+      if {$corner eq "fast" && [dict get $values hold_slack] < $::hold_guard} {
+        dict set found hold 1
+        dict set found crosstalk 1
+      }
+      if {[dict get $values glitch_failing] > 0} {
+        dict set found glitch 1
+      }
+    }
+  }
   dict keys $found
 }
 
 proc figure_table {figures} {
-  set lines [list [format "%-6s %-6s %8s %8s %5s %8s %8s %5s %5s %5s %6s" \
-    mode corner setup tns ends hold tns ends slew cap fanout]]
-  dict for {mode by_corner} $figures {
+  set lines [list [format "%-7s %-6s %-6s %8s %8s %5s %8s %8s %5s %5s %5s %6s" \
+    set mode corner setup tns ends hold tns ends slew cap fanout]]
+  dict for {set by_mode} $figures {
+    dict for {mode by_corner} $by_mode {
+      dict for {corner values} $by_corner {
+        lappend lines [format "%-7s %-6s %-6s %+8.3f %8.3f %5d %+8.3f %8.3f %5d %5d %5d %6d" $set $mode $corner \
+          {*}[lmap figure {setup_slack setup_tns setup_failing hold_slack hold_tns hold_failing
+            slew_failing capacitance_failing fanout_failing} { dict get $values $figure }]]
+      }
+    }
+  }
+  lappend lines "nets over the glitch bound (a quarter of the supply):"
+  dict for {mode by_corner} [dict get $figures bound] {
     dict for {corner values} $by_corner {
-      lappend lines [format "%-6s %-6s %+8.3f %8.3f %5d %+8.3f %8.3f %5d %5d %5d %6d" $mode $corner \
-        {*}[lmap figure {setup_slack setup_tns setup_failing hold_slack hold_tns hold_failing
-          slew_failing capacitance_failing fanout_failing} { dict get $values $figure }]]
+      lappend lines [format "%-6s %-6s %d" $mode $corner [dict get $values glitch_failing]]
     }
   }
   lappend lines "least headroom to the limits, as a share of the limit:"
-  dict for {mode by_corner} $figures {
+  dict for {mode by_corner} [dict get $figures nominal] {
     dict for {corner values} $by_corner {
       lappend lines [format "%-6s %-6s slew %+.3f, capacitance %+.3f, fanout %+.3f" $mode $corner \
         {*}[lmap figure {slew_headroom capacitance_headroom fanout_headroom} { dict get $values $figure }]]
@@ -138,8 +192,8 @@ proc figure_table {figures} {
   join $lines \n
 }
 
-set table_title "slack in ns, failing ends and pins over a limit, at sign-off parasitics;\
- hold fails below +$hold_guard ns"
+set table_title "slack in ns, failing ends and pins over a limit, at sign-off parasitics (nominal)\
+ and under the crosstalk bound; hold fails below +$hold_guard ns"
 
 proc write_report {summary {details {}}} {
   set channel [open $::report_file w]
@@ -149,13 +203,29 @@ proc write_report {summary {details {}}} {
   puts "eco: report in $::report_file"
 }
 
-extract before
-lassign [check $input before] before limit_nets
+set previous $::env(OBJECTS_DIR)/$::env(ECO_INPUT)/parasitics.for
+set reused 0
+if {[file exists $previous]} {
+  set channel [open $previous]
+  lassign [read $channel] layout size mtime spef
+  close $channel
+  if {$layout eq $input && $size == [file size $input] && $mtime == [file mtime $input] && [file exists $spef]} {
+    file copy -force $spef $work/before.spef
+    scale_corners before
+    set reused 1
+    puts "eco: parasitics of $input from the round before, $spef"
+  }
+}
+if {!$reused} {
+  extract before
+}
+lassign [check $input before] before limit_nets victims glitch_nets
 set to_repair [failing $before]
 
 # nothing to repair
 if {![llength $to_repair]} {
   file copy -force $input $output
+  note_parasitics $output before
   file delete {*}[glob $work/before_*.spef]
   write_report [list "eco of cpr: no change" "input $input" "output $output, a copy of the input" "" \
     $table_title [figure_table $before] "" \
@@ -164,9 +234,15 @@ if {![llength $to_repair]} {
 }
 puts "eco: repairing [join $to_repair {, }]"
 
-# modes and corners
-read_spef -name slow $work/before_slow.spef
-read_spef -name fast $work/before_fast.spef
+# Modes and corners for the repair, each corner with the side of the crosstalk bound that its
+# check takes: setup at slow with every coupling counted twice, hold at fast with none. The
+# check's other clock then moves with its data, which the repair margins cover (on the clock
+# paths of this block the bound moves at most 0.07 ns at slow and 0.01 ns at fast). The timer
+# stops on more than one scene with separate early and late parasitics.
+array set coupling_factor {slow 2 fast 0}
+foreach corner $corners {
+  read_spef -name $corner -coupling_reduction_factor $coupling_factor($corner) $work/before_$corner.spef
+}
 foreach mode $modes {
   set_mode $mode
   foreach corner $corners {
@@ -208,6 +284,21 @@ set statuses {}
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
+
+# Victims of the bound, and nets over the glitch bound, get twice the minimum spacing where they
+# have no rule yet, and are routed again. The extraction rules then fold their coupling into the
+# ground term.
+if {[$block findNonDefaultRule signal_spacing] eq "NULL"} {
+  create_ndr -name signal_spacing -spacing {Metal2:Metal5 *2}
+}
+set spaced {}
+foreach name [lsort -unique [concat $victims $glitch_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+  assign_ndr -ndr signal_spacing -net $name
+  lappend spaced $name
+}
+puts "eco: [llength $spaced] nets get signal_spacing"
 
 # repairs with the flow's margins
 global_route -start_incremental
@@ -286,6 +377,9 @@ foreach name [concat $added $resized $moved] {
     }
   }
 }
+foreach name $spaced {
+  dict set rerouted $name 1
+}
 set rerouted_set $rerouted
 set rerouted [lsort [dict keys $rerouted]]
 
@@ -340,15 +434,17 @@ if {$antenna_violations} {
   lappend left "$antenna_violations antenna violations"
 }
 set passed [expr {![llength $left]}]
-set written [expr {$passed ? $output : "$::env(RESULTS_DIR)/5_4_eco-failed.odb"}]
+set written [expr {$passed || !$last_round ? $output : "$::env(RESULTS_DIR)/$::env(ECO_OUTPUT)-failed.odb"}]
 file rename -force $output.tmp $written
+note_parasitics $written after
 
 set summary [list "eco of cpr: [llength $added] cells added, [llength $resized] resized,\
  [llength $moved] moved, [llength $removed] removed, [llength $rerouted] nets rerouted,\
  [llength $rewired] more nets with wires moved by the router" \
   "repaired [join $to_repair {, }]" "input $input" "output $written" \
   "router violations $router_violations, antenna violations $antenna_violations" \
-  [expr {$passed ? "nothing left failing" : "still failing: [join $left {, }]"}] "" \
+  [expr {$passed ? "nothing left failing" : "still failing: [join $left {, }]"}] \
+  "[llength $spaced] nets given signal_spacing" "" \
   "before: $table_title" [figure_table $before] "" "after" [figure_table $after] "" \
   "took [expr {[clock seconds] - $started}] s"]
 set details [list ""]
@@ -363,12 +459,16 @@ lappend details "nets rerouted: [llength $rerouted]"
 foreach name $rerouted {
   lappend details "  $name"
 }
+lappend details "nets given signal_spacing: [llength $spaced]"
+foreach name $spaced {
+  lappend details "  $name"
+}
 lappend details "other nets with wires moved by the router: [llength $rewired]"
 foreach name $rewired {
   lappend details "  $name"
 }
 write_report $summary $details
 
-if {!$passed} {
+if {!$passed && $last_round} {
   error "eco: the repaired layout still fails ([join $left {, }]); see $report_file"
 }
