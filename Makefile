@@ -227,7 +227,7 @@ four-state: gds
 	bash scripts/four_state/run.sh rtl
 	bash scripts/four_state/run.sh $(FINAL_RESULTS)/6_final.v
 
-own-checks: check-floorplan check-clocks reset-report check-topmetal2 scan-shift four-state crosstalk-bound equiv
+own-checks: check-floorplan check-clocks clock-tree-report reset-report check-topmetal2 scan-shift four-state crosstalk-bound equiv
 
 # the whole sign-off: the command, then the project's own checks; both must pass
 # SIGNOFF_FLAGS takes --release for a release run, or --record in a run of its own, since the
