@@ -1,9 +1,10 @@
-# Metal2 holds most pin access and Metal3 the short hops, so both keep spare tracks for the
-# detailed router; the upper layers carry the long wires
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 and Metal3 keep a share of their tracks for pin access and the detailed router. With
+# 0.65 and 0.5 the global route ran 4,400 tracks over that capacity, in the channels beside the
+# calibration memories, where no route can go round.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Long reset nets get twice the spacing. A reset net that leaves a bin channel between the
 # macro columns has no row to stand a buffer in for 300 um, among the densest wires of the
