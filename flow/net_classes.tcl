@@ -1,5 +1,5 @@
 # Nets whose glitch can upset state, by kind: the clock networks, the asynchronous reset trees
-# and the scan enable tree. Each kind is a dict of net names to the timer's nets.
+# and the scan enable and scan mode trees. Each kind is a dict of net names to the timer's nets.
 proc glitch_net_classes {} {
   set clock_nets {}
   foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
@@ -34,15 +34,20 @@ proc glitch_net_classes {} {
     }
   }
 
-  # the scan enable tree runs from the port through buffers and inverters
-  set scan_nets {}
-  set pending [get_nets -quiet -of_objects [get_ports scan_en]]
+  list clock $clock_nets reset $reset_nets scan_en [port_tree scan_en] scan_mode [port_tree scan_mode]
+}
+
+# The scan enable and scan mode trees run from their port through buffers and inverters. The
+# scan mode nets select the clock multiplexers and enable the root gate's test input.
+proc port_tree {port} {
+  set nets {}
+  set pending [get_nets -quiet -of_objects [get_ports $port]]
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
     set name [get_full_name $net]
-    if {[dict exists $scan_nets $name]} continue
-    dict set scan_nets $name $net
+    if {[dict exists $nets $name]} continue
+    dict set nets $name $net
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $load]
       if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
@@ -50,5 +55,5 @@ proc glitch_net_classes {} {
       }
     }
   }
-  list clock $clock_nets reset $reset_nets scan_en $scan_nets
+  return $nets
 }

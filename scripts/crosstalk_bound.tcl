@@ -495,10 +495,9 @@ foreach item $failing nominal_parts $failing_nominal bounded_parts $failing_boun
 }
 puts "ENDPOINT $mode $corner $judged($corner) [llength $failing] endpoints fail the bound"
 
-# nets of the glitch bound: clock networks, reset trees and the scan enable tree, as the flow's
-# repair takes them
+# nets of the glitch bound: clock networks, reset trees and the scan enable and scan mode trees,
+# as the flow's repair takes them
 source flow/net_classes.tcl
-lassign [glitch_net_classes] - clock_nets - reset_nets - scan_nets
 
 proc driver_of {net} {
   lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0
@@ -507,7 +506,7 @@ proc driver_of {net} {
 # coupling over ground, coupling and the loads' least pin capacitance
 set scene [sta::cmd_scene]
 set limit [expr {$supply / 4}]
-foreach {kind nets} [list clock $clock_nets reset $reset_nets scan_en $scan_nets] {
+foreach {kind nets} [glitch_net_classes] {
   if {![dict size $nets]} {
     fail "no $kind nets found"
     continue
