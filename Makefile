@@ -6,10 +6,11 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/fill.mk
 include tb/bench.mk
 include tools/equiv.mk
 
-.PHONY: help lint unit formal check-bench mutants early slack images check-floorplan check-clocks reset-report \
+.PHONY: help lint unit formal filled-gds check-bench mutants early slack images check-floorplan check-clocks reset-report \
   check-topmetal2 scan-shift four-state own-checks views check-views revision-rehearsal clock-tree-report \
   power-report gating-report power-point crosstalk-bound signoff ci
 
@@ -36,6 +37,10 @@ help:
 	@echo "worst-paths     three worst setup and hold paths per clock group, after sign-off"
 	@echo "crosstalk-bound setup and hold with coupling doubled or removed, glitch bound of clock, reset, scan_en nets"
 	@echo "check-topmetal2 no TopMetal2 in the block's GDS"
+	@echo "fill            the kit's fill of the final GDS, with its shapes counted per layer"
+	@echo "fill-count      fill shapes per layer of a filled GDS, none in the macros or on TopMetal2"
+	@echo "density         the kit's density rules on the filled GDS, judged rule by rule"
+	@echo "fill-timing     worst paths with the metal fill taken as grounded wiring, against none"
 	@echo "scan-shift      shift through every scan chain of the final netlist"
 	@echo "four-state      no unknown control output after reset, RTL and final netlist"
 	@echo "revision-rehearsal metal revision of a scratch copy of the routed layout, timed and simulated"
@@ -106,7 +111,7 @@ VIEWS ?= build/views
 VIEWS_RUN ?= build/views_run
 VIEWS_DB_DIR ?= $(FINAL_RESULTS)
 VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/cpr/parasitics
-VIEWS_LAYOUT := $(if $(filter $(abspath $(FINAL_RESULTS)),$(abspath $(VIEWS_DB_DIR))),gds)
+VIEWS_LAYOUT := $(if $(filter $(abspath $(FINAL_RESULTS)),$(abspath $(VIEWS_DB_DIR))),filled-gds)
 
 # extraction corners of sign-off and the factor on its nominal capacitance
 VIEWS_CORNERS := slow:slow_1p08V_125C:1.12 typ:typ_1p20V_25C:1 fast:fast_1p32V_m40C:0.88
@@ -119,7 +124,7 @@ VIEWS_CORNERS := slow:slow_1p08V_125C:1.12 typ:typ_1p20V_25C:1 fast:fast_1p32V_m
 # the views.
 views: $(VIEWS_LAYOUT)
 	rm -rf $(VIEWS) $(VIEWS_RUN) && mkdir -p $(VIEWS) $(VIEWS_RUN)
-	cp $(VIEWS_DB_DIR)/6_final.gds $(VIEWS)/cpr.gds
+	cp $(VIEWS_DB_DIR)/6_final_filled.gds $(VIEWS)/cpr.gds
 	cp $(VIEWS_DB_DIR)/6_final.v $(VIEWS)/cpr.v
 	VIEW_DEF=$(VIEWS_DB_DIR)/6_final.def VIEW_SPEF=$(VIEWS_RUN)/nominal.spef \
 	  openroad -no_init -threads 1 -exit flow/views_parasitics.tcl > $(VIEWS_RUN)/parasitics.log 2>&1
@@ -217,8 +222,16 @@ crosstalk-bound: $(CROSSTALK_LAYOUT)
 	CROSSTALK_DB=$(CROSSTALK_DB) CROSSTALK_SPEF_DIR=$(CROSSTALK_SPEF_DIR) CROSSTALK_OUT=build/crosstalk_bound.txt \
 	  $(PNR_EXE) -no_init -threads 1 -exit scripts/crosstalk_bound.tcl
 
-check-topmetal2: gds
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds
+# the final GDS with the kit's Activ, GatPoly and TopMetal1 fill, remade when the final GDS is newer
+filled-gds: gds
+	@if [ -s $(FILL_OUTPUT) ] && [ $(FILL_OUTPUT) -nt $(FINAL_RESULTS)/6_final.gds ]; then \
+	  echo "filled GDS is up to date"; \
+	else \
+	  $(MAKE) fill; \
+	fi
+
+check-topmetal2: filled-gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FILL_OUTPUT)
 
 scan-shift: gds
 	bash scripts/scan_shift/run.sh $(FINAL_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
@@ -227,7 +240,8 @@ four-state: gds
 	bash scripts/four_state/run.sh rtl
 	bash scripts/four_state/run.sh $(FINAL_RESULTS)/6_final.v
 
-own-checks: check-floorplan check-clocks clock-tree-report reset-report check-topmetal2 scan-shift four-state crosstalk-bound equiv
+own-checks: check-floorplan check-clocks clock-tree-report reset-report check-topmetal2 fill-count density \
+  scan-shift four-state crosstalk-bound equiv
 
 # the whole sign-off: the command, then the project's own checks; both must pass
 # SIGNOFF_FLAGS takes --release for a release run, or --record in a run of its own, since the
@@ -235,7 +249,7 @@ own-checks: check-floorplan check-clocks clock-tree-report reset-report check-to
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
-signoff: gds
+signoff: filled-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks worst-paths || status=1; \

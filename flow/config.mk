@@ -63,5 +63,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 
+# Metal1 to Metal5 are filled in the database by the block's own rules (flow/metal_fill.tcl after
+# the fill stage; the platform's FILL_CONFIG would stand over a design's); Activ, GatPoly and
+# TopMetal1 are filled in the GDS by the kit's generator (flow/fill.mk)
+export POST_DENSITY_FILL_TCL = $(CPR_ROOT)/flow/metal_fill.tcl
+export CPR_FILL_RULES = $(CPR_ROOT)/flow/fill.json
+
 include $(CPR_ROOT)/flow/clock_tree.mk
 include $(CPR_ROOT)/flow/routing.mk

@@ -73,6 +73,7 @@ FLOORPLAN_SETTINGS := flow/config.mk flow/revision_cells.tcl flow/floorplan_done
 PLACE_SETTINGS := flow/place_start.tcl flow/place_hooks.tcl flow/read_registers.tcl flow/clock_source.tcl flow/scan_chains.tcl flow/spares.tcl flow/revision_places.tcl flow/detail_place_done.tcl flow/scan_enable.tcl flow/port_buffers.tcl
 CLOCK_TREE_SETTINGS := flow/clock_tree.mk flow/clock_roots.tcl flow/clock_tree_done.tcl flow/clock_rules.tcl flow/scan_clock_balance.tcl
 ROUTING_SETTINGS := flow/routing.mk flow/global_route.tcl flow/global_route_done.tcl
+FINISH_SETTINGS := flow/metal_fill.tcl flow/fill.json
 
 # a changed stamp removes the stages that follow from its settings
 define settings_stamp
@@ -92,6 +93,9 @@ $(FLOW_RESULTS)/clock_tree.settings: stamps-force
 $(FLOW_RESULTS)/routing.settings: stamps-force
 	@$(call settings_stamp,$@,$(ROUTING_SETTINGS),$(FLOW_RESULTS)/[5-6]_*)
 
+$(FLOW_RESULTS)/finish.settings: stamps-force
+	@$(call settings_stamp,$@,$(FINISH_SETTINGS),$(FLOW_RESULTS)/6_*)
+
 floorplan: $(FLOW_NETLIST) $(FLOW_RESULTS)/floorplan.settings
 	$(FLOW_MAKE) floorplan
 	$(MAKE) -f flow/flow.mk $(FLOW_RESULTS)/2_floorplan.def
@@ -109,7 +113,7 @@ route: cts $(FLOW_RESULTS)/routing.settings
 # the final DEF, netlist and GDS
 # the flow's GDS merge runs on every call, so the final files are remade only when the routed
 # database is newer than them
-gds: route
+gds: route $(FLOW_RESULTS)/finish.settings
 	@if [ -s $(FLOW_RESULTS)/6_final.gds ] && [ $(FLOW_RESULTS)/6_final.gds -nt $(FLOW_RESULTS)/5_route.odb ]; then \
 	  echo "final DEF, netlist and GDS are up to date"; \
 	else \

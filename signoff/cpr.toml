@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/cpr/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/cpr/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/cpr/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/cpr/base/6_final_filled.gds"
 
 [[mode]]
 name = "func"
