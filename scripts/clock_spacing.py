@@ -17,13 +17,15 @@ ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 # A stretch in the pin access of its own net is stated unavoidable, since the cell's pins and
 # the via stack standing on the pin fix its place. A taper is a via patch or short jog that the
 # router drew at the default rule (TAPER in the DEF). Tapers are listed in their own class and do
-# not fail: their coupling is in the extraction, and so in the crosstalk bound. A stretch of the
-# ruled wire itself fails.
+# not fail: their coupling is in the extraction, and so in the crosstalk bound. Metal fill beside
+# a ruled wire is listed as fill where it keeps at least twice the layer's minimum spacing, which
+# a rule may exceed. A stretch of the ruled wire itself fails.
 PIN_ACCESS = "pin_access"
 TAPER = "taper"
+FILL = "fill"
 ROUTED = "routed"
-CLASSES = (PIN_ACCESS, TAPER, ROUTED)
-UNAVOIDABLE = (PIN_ACCESS, TAPER)
+CLASSES = (PIN_ACCESS, TAPER, FILL, ROUTED)
+UNAVOIDABLE = (PIN_ACCESS, TAPER, FILL)
 
 
 def fail(message):
@@ -160,8 +162,9 @@ def read_def(path):
 
 
 def routing_layers(lef_paths):
-    """Default width of each routing layer of the LEF, in dbu."""
+    """Default width and minimum spacing of each routing layer of the LEF, in dbu."""
     widths = {}
+    spacings = {}
     layer = None
     for path in lef_paths:
         with open(path) as handle:
@@ -173,8 +176,13 @@ def routing_layers(lef_paths):
                     widths[layer] = None
                 elif words[:1] == ["WIDTH"] and layer in widths and widths[layer] is None:
                     widths[layer] = int(round(float(words[1].rstrip(";")) * 1000))
+                elif words[:1] == ["SPACING"] and len(words) >= 2 and layer in widths and layer not in spacings:
+                    spacings[layer] = int(round(float(words[1].rstrip(";")) * 1000))
+                elif words[:2] == ["WIDTH", "0.00"] and len(words) >= 3 and layer in widths and layer not in spacings:
+                    spacings[layer] = int(round(float(words[2].rstrip(";")) * 1000))
                 elif words[:1] == ["END"]:
                     layer = None
+    routing_layers.spacings = spacings
     return widths
 
 
@@ -232,7 +240,7 @@ def main(def_path, stretches_path, lef_paths):
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         name, _, purpose = info.name.partition(".")
-        if re.fullmatch(r"Metal\d|TopMetal\d", name) and purpose in ("", "PIN", "OBS"):
+        if re.fullmatch(r"Metal\d|TopMetal\d", name) and purpose in ("", "PIN", "OBS", "FILL"):
             layers.setdefault(name, {})[purpose or "drawn"] = index
     for name, entries in rules.items():
         for layer in entries:
@@ -357,7 +365,7 @@ def main(def_path, stretches_path, lef_paths):
     # neighbours of one net on one layer, each drawn polygon with its owner and kind
     def neighbours(name, layer, region, spacing):
         entries = layers[layer]
-        indexes = [entries[purpose] for purpose in ("drawn", "PIN", "OBS") if purpose in entries]
+        indexes = [entries[purpose] for purpose in ("drawn", "PIN", "OBS", "FILL") if purpose in entries]
         found = {}
         for polygon in region.each():
             iterator = db.RecursiveShapeIterator(layout, top, indexes, polygon.bbox().enlarged(spacing, spacing),
@@ -369,6 +377,8 @@ def main(def_path, stretches_path, lef_paths):
                 if not trail:
                     owner = plain(shape.property(1) or "")
                     kind = "port" if purpose == "PIN" else ("special" if owner in special else "wire")
+                    if purpose == "FILL":
+                        kind = "fill"
                 else:
                     inst = trail[0].inst()
                     cell = inst.cell
@@ -389,7 +399,7 @@ def main(def_path, stretches_path, lef_paths):
                             kind = "pin"
                         else:
                             owner = instance
-                            kind = "obs"
+                            kind = "fill" if purpose == "FILL" else "obs"
                 if owner != name:
                     drawn = shape.polygon.transformed(iterator.trans())
                     found[(str(drawn), owner)] = (drawn, owner, kind)
@@ -437,8 +447,13 @@ def main(def_path, stretches_path, lef_paths):
                 neighbour = lookup(items, pair.second)
                 centre = pair.bbox().center()
                 rest = first.outside_part(area)
-                parts = ((PIN_ACCESS, first.inside_part(area)), (TAPER, rest.inside_part(taper)),
-                         (ROUTED, rest.outside_part(taper)))
+                wire = rest.outside_part(taper)
+                minimum = routing_layers.spacings.get(layer)
+                beside_fill = neighbour.startswith("fill ") and " + " not in neighbour
+                if beside_fill and minimum is not None and pair.distance() * dbu >= 2 * minimum * dbu - 1e-6:
+                    parts = ((PIN_ACCESS, first.inside_part(area)), (TAPER, rest.inside_part(taper)), (FILL, wire))
+                else:
+                    parts = ((PIN_ACCESS, first.inside_part(area)), (TAPER, rest.inside_part(taper)), (ROUTED, wire))
                 for kind, part in parts:
                     length = part.length()
                     if part.is_empty():
@@ -477,6 +492,7 @@ def main(def_path, stretches_path, lef_paths):
           f"the wire on the pin's layer within the rule's spacing of the pin, all placed by the cell's pins")
     print(f"{TAPER} (listed): a wire, patch or via that the router drew at the default rule, outside the "
           f"pin access; its coupling is extracted and bounded")
+    print(f"{FILL} (listed): the ruled wire beside metal fill at no less than twice the layer's minimum spacing")
     print(f"{ROUTED}: anywhere else")
     longest = sorted((row for row in stretches if row[3] == TAPER), key=lambda row: -row[7])[:20]
     for row in longest:
