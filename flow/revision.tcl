@@ -91,6 +91,20 @@ set wires_before [wire_state]
 set revision_before [read_revision]
 
 # each changed bit's net moves to the other cell, and that cell's unread net to the first
+# The metal fill is taken out and drawn again around the moved wires once they are routed.
+proc fill_state {} {
+  set state {}
+  foreach fill [$::block getFills] {
+    set box [$fill getRect]
+    dict set state "[[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
+  }
+  return $state
+}
+set fills_before [fill_state]
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
 global_route -start_incremental
 set moved {}
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -162,6 +176,24 @@ detailed_route -output_drc $::env(REPORTS_DIR)/revision_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set router_violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/revision_antennas.log]
+
+set ::metal_fill_only 1
+source [file join [file dirname [info script]] metal_fill.tcl]
+set fills_after [fill_state]
+set fill_lines {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set kept 0
+  set removed 0
+  set drawn 0
+  dict for {key -} $fills_before {
+    if {[lindex $key 0] ne $layer} continue
+    if {[dict exists $fills_after $key]} { incr kept } else { incr removed }
+  }
+  dict for {key -} $fills_after {
+    if {[lindex $key 0] eq $layer && ![dict exists $fills_before $key]} { incr drawn }
+  }
+  lappend fill_lines "fill $layer: $kept kept, $removed removed, $drawn drawn anew"
+}
 set routed [design_is_routed]
 
 # what changed
@@ -221,6 +253,7 @@ set lines [list \
   "nets rerouted: [llength $moved]" {*}[lmap name $moved {string cat "  " $name}] \
   "other nets with wires moved by the router: [llength $rewired]" {*}[lmap name [lsort $rewired] {string cat "  " $name}] \
   "router violations $router_violations, antenna violations $antenna_violations, routed [expr {$routed ? "all" : "not all"}]" \
+  {*}$fill_lines \
   "output $output_dir/revision.odb, .def, .v" \
   [expr {$passed ? "REVISION PASS" : "REVISION FAIL"}]]
 set report [open $report_file w]
