@@ -120,14 +120,19 @@ gds: route $(FLOW_RESULTS)/finish.settings
 	  $(FLOW_MAKE) finish; \
 	fi
 
-# picture of the routed block for the documents, drawn at 2.5 um a pixel without the supply
-# nets and then halved
+# picture of the routed and filled block for the documents, drawn at 2.5 um a pixel without the
+# supply nets and then halved, and a detail of 70 by 60 um beside calibration memory 2 with its
+# metal fill
 layout-image: gds
 	mkdir -p build/images
-	IMAGE_HIDE="Nets/Power,Nets/Ground" IMAGE_DEF=$(FINAL_RESULTS)/6_final.def \
+	IMAGE_SHOW="Shape Types/Fills" IMAGE_HIDE="Nets/Power,Nets/Ground" IMAGE_DEF=$(FINAL_RESULTS)/6_final.def \
 	  IMAGE_PNG=$(CURDIR)/build/images/cpr_layout.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl > build/images/cpr_layout.log 2>&1
 	python3 scripts/shrink_png.py build/images/cpr_layout.png doc/images/cpr_layout.png
+	IMAGE_SHOW="Shape Types/Fills" IMAGE_HIDE="Nets/Power,Nets/Ground" IMAGE_DEF=$(FINAL_RESULTS)/6_final.def \
+	  IMAGE_PNG=$(CURDIR)/doc/images/cpr_fill_detail.png IMAGE_RESOLUTION=0.1 IMAGE_AREA="860 460 930 520" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -gui -exit scripts/layout_image.tcl \
+	  > build/images/cpr_fill_detail.log 2>&1
 
 # the spare islands highlighted on the placed layout, without nets
 spares-image: place

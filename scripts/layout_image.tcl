@@ -1,5 +1,5 @@
 # layout picture of a DEF: IMAGE_DEF, IMAGE_PNG, IMAGE_RESOLUTION (um per pixel), IMAGE_HIDE,
-# IMAGE_HIGHLIGHT (instances by name pattern), IMAGE_NETS (a file whose 'net NAME' lines name
+# IMAGE_SHOW (display controls to turn on), IMAGE_HIGHLIGHT (instances by name pattern), IMAGE_NETS (a file whose 'net NAME' lines name
 # nets to highlight) and IMAGE_AREA (x1 y1 x2 y2 in um); run in the GUI build with -gui -exit
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -7,6 +7,9 @@ read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x
 read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_def $::env(IMAGE_DEF)
 gui::fit
+if {[info exists ::env(IMAGE_SHOW)]} {
+  foreach control [split $::env(IMAGE_SHOW) ,] { gui::set_display_controls $control visible true }
+}
 if {[info exists ::env(IMAGE_HIDE)]} {
   foreach control [split $::env(IMAGE_HIDE) ,] { gui::set_display_controls $control visible false }
 }
