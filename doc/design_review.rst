@@ -567,3 +567,79 @@ four minor ones were found; each fix is in the plan and in the design.
      - floorplan check (utilization, spare islands and ties); revision
        rehearsal (island 000's gate enabled from its inverter, its
        flip-flops then clocked and timed)
+
+Release 2.1 crosstalk, clock rule and fill
+------------------------------------------
+
+The release 2.1 plan (clock routing rule, crosstalk bound and its repair,
+fill, derated timing models) was reviewed against the requirements, the
+release 2.0 layout and its sign-off parasitics, and the trial runs on that
+layout. Two serious and three minor faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - X1
+     - The extraction rules give a coupling capacitance only at the minimum
+       spacing. On Metal2 over substrate a neighbour at 0.21 um couples
+       0.118 fF/um; at 0.42 um the coupling reads 0 and the ground term rises
+       from 0.041 fF/um (isolated wire) to 0.084 fF/um. A double-spaced net
+       therefore drops out of the bound and the glitch share by bookkeeping,
+       while about 0.043 fF/um of real coupling per side stays. Net30288 of
+       release 2.0 (40 fF of coupling, 0.040 ns of its hold under the bound)
+       would read some 0.015 ns better under the bound once spaced than a
+       physical bound gives.
+     - serious
+     - Not fixed. The bound reads sign-off's parasitics as the method
+       defines it, and the integration notes and the README state that a
+       spaced wire's coupling is booked as ground. A correction that books
+       the rise of ground over the isolated wire as coupling would flag every
+       ruled net (0.52 of the ground of a wire with both neighbours at the
+       rule), so it needs a driver-aware glitch bound, which is open.
+     - none; open item
+   * - X2
+     - The kit's fill generator, unchanged, leaves Metal1 to Metal5 under
+       their 35% global minimum (23 to 34% on the release 2.0 GDS) and
+       Metal2 to Metal5 under the 25% window minimum (13.6% worst), since its
+       pattern covers at most half of the open space and keeps 1.5 to 2 um
+       from other metal.
+     - serious
+     - Metal1 to Metal5 are filled by the flow's density fill with the
+       block's own shapes (flow/fill.json), written into the database; the
+       kit's generator fills Activ, GatPoly and TopMetal1. The extractor does
+       not read fill, so its timing effect is bounded with the metal fill
+       taken as grounded wiring, and stated as an estimate.
+     - ``make density`` (the kit's density deck, rule by rule),
+       ``make fill-count``, ``make fill-timing``
+   * - X3
+     - The repair spaces the clock leaf nets of paths that fail the bound,
+       while the plan keeps leaf nets on the default rule.
+     - minor
+     - Stated: such leaves carry ``signal_spacing`` and are counted in the
+       clock tree report's wire per rule; the clock check judges insertion
+       and skew after the repair.
+     - clock tree report (wire per rule), project clock check
+   * - X4
+     - A metal revision's new Metal2 and Metal3 wires can land on or within
+       0.42 um of the base's fill.
+     - minor
+     - The revision takes the metal fill out before routing and draws it
+       again with the same rules once the moved nets are routed, reporting
+       the shapes kept, removed and drawn anew per layer; the rehearsal's
+       GDS is filled, put through the density deck and sign-off's DRC and
+       LVS.
+     - ``make revision-rehearsal``
+   * - X5
+     - The glitch classes left out the ``scan_mode`` nets, which select the
+       clock multiplexers and enable the root gate's test input; a glitch
+       there switches a whole domain's clock.
+     - minor
+     - A class of its own, from the port through buffers and inverters, in
+       the bound and in the repair.
+     - ``make crosstalk-bound`` (scan_mode class)

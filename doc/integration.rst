@@ -292,6 +292,91 @@ TopMetal2 and reaches it only at its pins. Over the macros the block's own
 Metal5 straps and signal wires and the TopMetal1 straps lie under that
 obstruction. TopMetal2 is left free for the chip's supply straps.
 
+Fill and density
+----------------
+
+The block fills the layers that it owns, Activ, GatPoly and Metal1 to
+TopMetal1, in its top cell, and the GDS for the chip to merge is
+``6_final_filled.gds``. Metal1 to Metal5 are filled in the layout database
+after routing, with the block's own shapes (squares of 5, 3 and 1.5 um and
+bars of 1 by 5 um, 0.6 um apart and 0.5 um from other metal), so the DEF
+holds this fill too. Activ, GatPoly and TopMetal1 are filled by the kit's
+fill generator in the GDS, in cells named ``cpr_`` followed by the kit's
+fill cell name so that they do not clash with the chip's own fill cells.
+Every fill shape is on the kit's filler datatype (22). Activ to Metal4 are
+left unfilled over the twelve macros, and Metal5 and TopMetal1, which the
+macros do not draw, are filled there. The 40 um halos are filled on every
+layer. The block draws no TopMetal2, fill included: TopMetal2 over the
+block belongs to the chip, its straps and its fill, and so do the TM2.c and
+TM2.d density rules.
+
+The block's fill stays 5 um inside the block's edge. The chip should mark
+the block's outline as no-fill on Activ to TopMetal1 (the kit's datatype
+23) and fill outside it up to the edge. The band then separates the two
+fills by at least 5 um, more than every fill-to-fill and fill-to-metal
+spacing of the kit; the largest, TopMetal1 fill to TopMetal1, is 3.0 um.
+
+The kit's density deck, run by ``make density`` and judged rule by rule
+among the project's own checks, passes every rule of the owned layers on
+release 2.1. The chip's 800 um windows across the edge see these densities:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 18 32
+
+   * - layer
+     - unfilled, release 2.0 (%)
+     - filled (%)
+     - lowest 800 um window (%)
+     - kit's limits (%)
+   * - Activ
+     - 30.11
+     - 37.92
+     - 36.09
+     - 35 to 55, window 25 to 65
+   * - GatPoly
+     - 17.59
+     - 22.04
+     - 20.96
+     - at least 15
+   * - Metal1
+     - 26.39
+     - 45.28
+     - 40.36
+     - 35 to 60, window 25 to 75
+   * - Metal2
+     - 17.43
+     - 38.06
+     - 26.14
+     - 35 to 60, window 25 to 75
+   * - Metal3
+     - 20.07
+     - 39.29
+     - 26.38
+     - 35 to 60, window 25 to 75
+   * - Metal4
+     - 20.48
+     - 43.08
+     - 30.70
+     - 35 to 60, window 25 to 75
+   * - Metal5
+     - 13.80
+     - 52.37
+     - 37.24
+     - 35 to 60, window 25 to 75
+   * - TopMetal1
+     - 26.95
+     - 27.09
+     - 26.05
+     - 25 to 70
+
+The extractor reads no fill, so the parasitics of the views and of
+sign-off hold none. ``make fill-timing`` bounds its effect by extracting the
+layout with every metal fill shape taken as grounded wiring, which holds
+more capacitance than floating fill; its figures are estimates (Runs,
+"Release 2.1", section Fill). The revision flow takes the metal fill out
+before it routes the moved nets and draws it again with the same rules.
+
 Clocks
 ------
 
@@ -443,54 +528,63 @@ analysis: every coupling capacitance counted twice for the late side and
 counted as zero for the early side, over every net, the clock nets
 included. Setup takes the launch clock and data late and the capture clock
 early, and hold the reverse, with the SDC's derates and uncertainties and
-with clock reconvergence pessimism removal on. ``make crosstalk-bound``
-writes the figures to ``build/crosstalk_bound.txt``. The bound assumes that
-every neighbour switches against every path at the worst moment, so it is
-pessimistic. It leaves out timing windows and aggressor alignment, and it
-propagates no noise through a gate. The extraction folds coupling beyond
-the minimum spacing into ground, so double-spaced wires and wires beside
-fill show no coupling to scale, and couplings below 0.1 fF are grounded.
+with clock reconvergence pessimism removal on. Setup is judged at slow and
+hold at fast, in ``func`` and ``shift``. ``make crosstalk-bound`` writes the
+figures to ``build/crosstalk_bound.txt``, and ``make signoff`` runs it among
+the own checks.
 
-On release 2.0 the bound fails in ``func``. Setup at slow goes from +0.386
-to -0.753 ns and hold at fast from +0.033 to -0.033 ns, and 28 endpoints
-fall below zero: 11 for setup (eight of them the calibration mailbox's read
-register) and 17 for hold (all inputs of calibration memories 0 to 3). In
-``shift`` setup at slow keeps +2.642 ns and hold at fast +0.025 ns. The loss
-lies on long data wires with weak drivers. On the failing paths the data
-moves by 0.44 to 1.83 ns at slow and by 0.019 to 0.120 ns at fast, and the
-clocks by at most 0.071 ns (Runs, "Crosstalk bound on the release 2.0
-layout").
+The bound assumes that every neighbour switches against every path at the
+worst moment, so it is pessimistic. It leaves out timing windows and
+aggressor alignment, the victim's own transition and the filtering by the
+next gate, and it propagates no noise through a gate. Its main gap lies in
+the extraction rules, which give a coupling capacitance only at the minimum
+spacing. On Metal2 a neighbour at 0.21 um couples 0.118 fF/um; at 0.42 um the
+coupling reads zero and the wire's ground term rises from 0.041 (isolated)
+to 0.084 fF/um, so up to about 0.043 fF/um of coupling per side of a
+double-spaced wire is counted as ground. Double-spaced nets (the clock nets
+above the leaves, the long reset nets and the nets that the repair spaced)
+and wires beside fill therefore show little or no coupling, and the bound
+and the glitch share are low for them. Coupling to wires that cross above
+or below is extracted and bounded.
 
-The same run gives each clock, asynchronous reset and ``scan_en`` net a
-glitch bound of the supply times its share of coupling in ground, coupling
-and pin capacitance, which treats the net as floating. The worst figures
-are 0.36 V on a clock net, 0.50 V on a reset net and 0.62 V on a ``scan_en``
-net at slow (1.08 V), and 0.38, 0.58 and 0.69 V at fast (1.32 V). At slow
-7 clock, 25 reset and 106 ``scan_en`` nets lie above a quarter of the
-supply. No bound that counts the driver's holding resistance was applied,
-so these nets are open.
+The flow's last stage repairs the routed layout against the same bound. It
+extracts as sign-off does, gives twice the minimum spacing to every net of
+a path that fails the bound and to every net over the glitch bound, and
+repairs setup at slow with every coupling doubled and hold at fast with
+none. On release 2.1 setup at slow in ``func`` is +0.457 ns nominal and
++0.215 ns under the bound, and hold at fast +0.090 ns nominal and +0.077 ns
+under the bound (the ``scan_out[2]`` port, timed against its output delay);
+into the memories' inputs hold at fast is +0.124 ns nominal and +0.116 ns
+bounded. In ``shift`` the bound gives +2.647 ns of setup and +0.104 ns of
+hold. Every endpoint keeps non-negative slack. Runs, "Release 2.1", gives the figures per mode and the worst paths.
+
+Each clock, asynchronous reset, ``scan_en`` and ``scan_mode`` net has a
+glitch bound: the supply times its share of coupling in ground, coupling
+and the loads' pin capacitance, which treats the net as floating. A net
+above a quarter of the supply gets twice the minimum spacing. On release
+2.1 every such net lies below a quarter of the supply. The worst are 0.264
+V (clock), 0.262 V (reset), 0.266 V (``scan_en``) and 0.224 V
+(``scan_mode``) of 1.08 V at slow, and 0.282, 0.305, 0.304 and 0.241 V of
+1.32 V at fast. Since the extraction books a spaced wire's coupling as
+ground, the figures of the spaced nets read low (see above).
 
 Not checked
 -----------
 
-- Sign-off's DRC runs without the kit's extra rules. The kit's whole deck,
-  run once on the release GDS, flags only off-grid Metal1 pins inside the
-  four 1P macros, four times the count of the macro's own GDS. Nothing in
-  the block's own cells and wiring, the spare islands included, and nothing
-  in the 2P macros, is flagged. The off-grid pins stay open with the kit's macro. The deck flags
-  M2.c1 inside the 2P macro whenever a layout holds it in two orientations
-  (in deep mode only), so a chip that places further 2P macros in another
-  orientation than R0 may see those markers in the block too.
-- The density rules were not run. The metal fill that they need is left to
-  the chip.
+- Sign-off's DRC runs without the kit's extra rules. The kit's whole deck
+  ran on the filled GDS of release 2.1 (Runs, "Kit's full DRC deck on the
+  release 2.1 layout"). The off-grid pins inside the four 1P macros stay
+  open with the kit's macro. The deck flags M2.c1 inside the 2P macro
+  whenever a layout holds it in two orientations (in deep mode only), so a
+  chip that places further 2P macros in another orientation than R0 may see
+  those markers in the block too.
+- The fill's effect on timing is a bound from an extraction with the metal
+  fill grounded, not a sign-off figure; the views' parasitics hold no fill.
 - The power and IR drop figures are those of the workload run's activity at
   each corner. The operating-point figure (one 512-beat frame every 10 us)
   comes from the project's own activity run, not from sign-off.
 - Crosstalk is covered only by the bound in Crosstalk, which no sign-off
-  check runs. Reset nets longer than 200 um are routed at twice the minimum
-  spacing, after the router's estimate warned about a 337 um reset net
-  between the bin columns; with the spacing its estimate at global route
-  warns about none.
+  check runs, and which reads a double-spaced wire's coupling as ground.
 - ``make check-views`` checks the LEF's pins and supplies, not its
   obstructions, which were only read from the file.
 - The typical model is written and scaled as the others, but only the slow

@@ -250,9 +250,10 @@ gate are ignored, so each figure is pessimistic. The glitch bound treats
 each net as floating, and no glitch is propagated through a gate. The
 extraction rules fold coupling beyond minimum spacing into the ground term,
 so double-spaced wires (the long reset nets) and wires beside fill show no
-coupling to scale. Couplings below the 0.1 fF threshold are grounded in the
-SPEF, so many small neighbours count as ground. In both cases the bound can
-miss real coupling. The fill added by the chip is not in the SPEF either.
+coupling to scale, and the bound can miss real coupling there. The
+extractor's 0.1 fF threshold takes nothing away: an extraction of the same
+DEF of release 2.0 with the threshold at zero gave the same coupling. Fill is
+not in the SPEF either.
 
 Seen to fail
 ------------

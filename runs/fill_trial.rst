@@ -115,8 +115,9 @@ pair and the east ring. TopMetal1 still passes at 27.1%.
 With one job, ``make fill`` took about 1,810 s: 2 min to prepare the
 copies, 1,617 s for the 36 generator runs (Activ and GatPoly 1,301 s, metal
 278 s, TopMetal 38 s), and 21 s each to merge and count. The GDS grew from
-139 to 158 MB. Two jobs (``FILL_JOBS=2``, the default) should take about
-17 minutes, but that was not run.
+139 to 158 MB. With three jobs and the metal pass left to the flow, as
+the flow now runs it, the Activ, GatPoly and TopMetal1 fill of release 2.1
+took about 10 minutes.
 
 Density
 -------
