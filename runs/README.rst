@@ -303,6 +303,33 @@ macros.
      - 0
      - 1.773
      - "Release 2.0"
+   * - release 2.1, clock rule with release 2.0's repair
+     - layout, ECO stage
+     - +0.26
+     - 0.00
+     - +0.12 (functional, fast)
+     - 4,405 tracks
+     - 0
+     - not read
+     - "Release 2.1", section Layouts
+   * - release 2.1, repair under the crosstalk bound
+     - layout, ECO stage
+     - +0.46
+     - 0.00
+     - +0.07 (functional, fast)
+     - 4,405 tracks
+     - 0
+     - not read
+     - "Release 2.1", section Layouts
+   * - release 2.1, keep-out and lower adjustments, fill (c88a777)
+     - release sign-off (PASS), recorded first; released
+     - +0.46
+     - 0.00
+     - +0.11 (functional, fast)
+     - 84 tracks
+     - 0
+     - 1.828
+     - "Release 2.1"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
 ``gds`` (the final DEF, netlist and GDS, after the ECO stage),
