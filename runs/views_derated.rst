@@ -166,15 +166,18 @@ Run
 The views and the check ran on the released layout and sign-off's
 parasitics of it::
 
-   make views VIEWS_DB_DIR=/var/cache/cpr/layout_2_0 VIEWS_PARASITICS=/var/cache/cpr/signoff_2_0/parasitics
-   make check-views VIEWS_PARASITICS=/var/cache/cpr/signoff_2_0/parasitics
+   make views VIEWS_DB_DIR=RELEASE VIEWS_PARASITICS=RELEASE_SIGNOFF/parasitics
+   make check-views VIEWS_PARASITICS=RELEASE_SIGNOFF/parasitics
+
+with RELEASE the release 2.0 layout's folder and RELEASE_SIGNOFF its
+sign-off run.
 
 The views took 4 min 17 s and the check 2 min 51 s. The check was seen to
 fail on the views written before the change, copied with their nominal
 models to ``build/views_nominal``::
 
    make check-views VIEWS=build/views_nominal VIEWS_RUN=build/views_nominal_run \
-     VIEWS_PARASITICS=/var/cache/cpr/signoff_2_0/parasitics
+     VIEWS_PARASITICS=RELEASE_SIGNOFF/parasitics
 
 It failed 14 of the 16 insertion items (the two of ``apb_clk`` at fast lie
 16 ps off) and ended with ``52 passed, 14 failed``. The scaling step was
