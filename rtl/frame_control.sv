@@ -105,6 +105,7 @@ module frame_control #(
   logic            intake_open;
   logic            first_beat;
   logic            abort_needed;
+  logic            link_closed;
   logic            marker_waiting;
   logic            cal_idle;
   logic            beat_slot;
@@ -178,7 +179,7 @@ module frame_control #(
   assign command_free = ~command_valid | command_ready;
   assign intake_open = clear_complete & rx_link_open;
   assign first_beat = fifo_valid & fifo_data[128];
-  assign abort_needed = frame_active & (~rx_link_open | first_beat);
+  assign abort_needed = frame_active & (~rx_link_open | link_closed | first_beat);
   assign marker_waiting = readout_state == READOUT_MARKER;
   assign cal_idle = ~cal_pending & ~mailbox_valid;
 
@@ -193,6 +194,19 @@ module frame_control #(
   assign issue_command = issue_flush | issue_abort | issue_marker | read_pixel | read_first;
 
   assign fifo_ready = read_pixel | read_first | drop_beat;
+
+  // rx link closure held until its abort issues
+  // the cluster queue can hold the command register for longer than the link
+  // takes to close and open again, so the closure must not be seen as a level
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_closed <= 1'b0;
+    end else if (issue_abort) begin
+      link_closed <= 1'b0;
+    end else if (frame_active && !rx_link_open) begin
+      link_closed <= 1'b1;
+    end
+  end
 
   // next command
   always_comb begin
