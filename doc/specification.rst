@@ -125,8 +125,8 @@ Resets
 
 Each domain has its own reset port. Every port is first synchronized to the
 free-running core clock by a reset sequencer, which gives an early warning
-two cycles after the port falls and asserts the domain's reset 16 cycles
-after that. The warning closes the links to the domain on the neighbours'
+two cycles after the port falls and asserts the domain's reset 14 cycles
+after the warning, 16 after the port falls. The warning closes the links to the domain on the neighbours'
 own clocks, and in the core it holds the calibration memory enables off, so
 that the asynchronous assertion that follows changes nothing that a running
 domain or an enabled macro can see. Release is 16 core cycles after the port
@@ -162,14 +162,29 @@ run during every reset. A core reset also starts a 512-cycle clear of the
 bin memories, and the core reads no pixels until it ends.
 
 The links between the core and the rx, out and apb domains are reset as a
-unit by a handshake described in the `Pipeline` chapter: a domain never
-resets flip-flops of another domain, and the side that comes out of reset
-first waits, closed, until the other has cleared too.
+unit by a handshake described in the `Pipeline` chapter: the side that comes
+out of reset first waits, closed, until the other has cleared too. The
+core's delayed assertion also resets the peer side of every link and
+buffer, so that a peer whose clock is stopped cannot transfer while the core
+is in reset. The rx and out domains hold nothing but these peer sides, so
+the chain of each is asserted by its own sequencer and by the core's. The
+apb registers keep their values across a core reset, so the peer side of the
+apb link has a chain of its own on apb_clk, asserted by the apb and the core
+sequencers. Each peer side is therefore released through a synchronizer and
+a distribution stage on its own clock, and only while that clock runs.
 
-Recovery and removal are timed on every asynchronous reset pin at both
-corners. The distribution stage keeps the release paths short at the slow
-corner, and because every release is registered on the domain's own clock,
-it cannot arrive ahead of a late clock edge at the fast corner.
+Recovery and removal are timed at both corners on every asynchronous reset
+pin that a distribution stage releases, and on the core's synchronizer. The
+distribution stage keeps the release paths short at the slow corner, and
+because each such release is registered on the clock of the flip-flops that
+it resets, it cannot arrive ahead of a late clock edge at the fast corner.
+The 12 flip-flops of the synchronizers and distribution stages of the rx,
+out, apb and apb peer chains are reset by sequencers on the core clock,
+across a crossing whose hold is not timed, so they have a recovery check
+within the crossing's bound and no removal check. The release is safe for
+them because every one of them except a synchronizer's first stage holds its
+reset value at its input when the release comes, and the second stage waits
+a cycle for the first to settle.
 
 Floorplan
 ---------

@@ -81,6 +81,10 @@ module cpr #(
   logic rx_rst_sync_n;
   logic out_rst_sync_n;
   logic apb_rst_sync_n;
+  logic apb_peer_rst_sync_n;
+  logic rx_peer_assert_n;
+  logic out_peer_assert_n;
+  logic apb_peer_assert_n;
   logic [3:0] core_rst_region_n;
   logic rst_core_west_n;
   logic rst_core_centre_n;
@@ -89,6 +93,7 @@ module cpr #(
   logic rst_rx_n;
   logic rst_out_n;
   logic rst_apb_n;
+  logic rst_apb_peer_n;
 
   // scan chains are stitched in the layout flow
   assign scan_out = '0;
@@ -168,6 +173,14 @@ module cpr #(
     .assert_n   (apb_assert_n)
   );
 
+  // The core's delayed assertion also resets the peer side of each link and buffer, so that a
+  // peer whose clock is stopped cannot transfer while the core is in reset. The rx and out domains
+  // hold nothing else, so both assertions enter their one chain; the apb registers keep their
+  // values across a core reset, so the apb link's peer side has a chain of its own.
+  assign rx_peer_assert_n = rx_assert_n & core_assert_n;
+  assign out_peer_assert_n = out_assert_n & core_assert_n;
+  assign apb_peer_assert_n = apb_assert_n & core_assert_n;
+
   // reset release and distribution, each on its own domain clock
   reset_sync u_core_reset_sync (
     .clk        (clk_core_free),
@@ -193,7 +206,7 @@ module cpr #(
 
   reset_sync u_rx_reset_sync (
     .clk        (clk_rx),
-    .assert_n   (rx_assert_n),
+    .assert_n   (rx_peer_assert_n),
     .rst_sync_n (rx_rst_sync_n)
   );
 
@@ -201,16 +214,16 @@ module cpr #(
     .REGIONS (1)
   ) u_rx_reset_distribution (
     .clk          (clk_rx),
-    .assert_n     (rx_assert_n),
+    .assert_n     (rx_peer_assert_n),
     .rst_sync_n   (rx_rst_sync_n),
     .scan_mode    (scan_mode),
-    .rst_port_n   (rx_rst_n),
+    .rst_port_n   (rx_rst_n & core_rst_n),
     .rst_region_n (rst_rx_n)
   );
 
   reset_sync u_out_reset_sync (
     .clk        (clk_out),
-    .assert_n   (out_assert_n),
+    .assert_n   (out_peer_assert_n),
     .rst_sync_n (out_rst_sync_n)
   );
 
@@ -218,10 +231,10 @@ module cpr #(
     .REGIONS (1)
   ) u_out_reset_distribution (
     .clk          (clk_out),
-    .assert_n     (out_assert_n),
+    .assert_n     (out_peer_assert_n),
     .rst_sync_n   (out_rst_sync_n),
     .scan_mode    (scan_mode),
-    .rst_port_n   (out_rst_n),
+    .rst_port_n   (out_rst_n & core_rst_n),
     .rst_region_n (rst_out_n)
   );
 
@@ -242,16 +255,22 @@ module cpr #(
     .rst_region_n (rst_apb_n)
   );
 
-  // the core's delayed assertion also resets the peer side of each link and
-  // buffer, so that a peer whose clock is stopped cannot transfer while the
-  // core is in reset; a running peer is already cleared when it arrives
-  logic rx_peer_rst_n;
-  logic out_peer_rst_n;
-  logic apb_peer_rst_n;
+  reset_sync u_apb_peer_reset_sync (
+    .clk        (clk_apb),
+    .assert_n   (apb_peer_assert_n),
+    .rst_sync_n (apb_peer_rst_sync_n)
+  );
 
-  assign rx_peer_rst_n = rst_rx_n & core_assert_n;
-  assign out_peer_rst_n = rst_out_n & core_assert_n;
-  assign apb_peer_rst_n = rst_apb_n & core_assert_n;
+  reset_distribution #(
+    .REGIONS (1)
+  ) u_apb_peer_reset_distribution (
+    .clk          (clk_apb),
+    .assert_n     (apb_peer_assert_n),
+    .rst_sync_n   (apb_peer_rst_sync_n),
+    .scan_mode    (scan_mode),
+    .rst_port_n   (apb_rst_n & core_rst_n),
+    .rst_region_n (rst_apb_peer_n)
+  );
 
   // links between the core and the other domains
   logic rx_core_down;
@@ -287,7 +306,7 @@ module cpr #(
 
   link_peer_side u_rx_link_peer (
     .clk             (clk_rx),
-    .rst_n           (rx_peer_rst_n),
+    .rst_n           (rst_rx_n),
     .core_down_async (rx_core_down),
     .peer_down       (rx_peer_down),
     .link_open       (rx_peer_open),
@@ -308,7 +327,7 @@ module cpr #(
 
   link_peer_side u_out_link_peer (
     .clk             (clk_out),
-    .rst_n           (out_peer_rst_n),
+    .rst_n           (rst_out_n),
     .core_down_async (out_core_down),
     .peer_down       (out_peer_down),
     .link_open       (out_peer_open),
@@ -329,7 +348,7 @@ module cpr #(
 
   link_peer_side u_apb_link_peer (
     .clk             (clk_apb),
-    .rst_n           (apb_peer_rst_n),
+    .rst_n           (rst_apb_peer_n),
     .core_down_async (apb_core_down),
     .peer_down       (apb_peer_down),
     .link_open       (apb_peer_open),
@@ -348,7 +367,7 @@ module cpr #(
     .scan_en     (scan_en),
     .wr_clk      (clk_rx),
     .wr_sync_clk (clk_rx),
-    .wr_rst_n    (rx_peer_rst_n),
+    .wr_rst_n    (rst_rx_n),
     .wr_open     (rx_peer_open),
     .wr_clear    (rx_peer_clear),
     .wr_valid    (px_valid),
@@ -728,7 +747,7 @@ module cpr #(
     .wr_data     (output_word),
     .rd_clk      (clk_out),
     .rd_sync_clk (clk_out),
-    .rd_rst_n    (out_peer_rst_n),
+    .rd_rst_n    (rst_out_n),
     .rd_open     (out_peer_open),
     .rd_clear    (out_peer_clear),
     .rd_valid    (evt_valid),

@@ -145,6 +145,26 @@ foreach path_end [find_timing_paths -path_delay max -to $reset_pins -group_path_
 }
 
 set removal_untimed {}
+
+# The synchronizer and distribution stages of the rx, out and apb chains are reset by a sequencer
+# on the core clock, across a crossing whose hold the SDC waives, so they have no removal check.
+# Each stage but a synchronizer's first has its reset value at its input when the release comes,
+# and the first stage is the one that resolves it. Any other pin without a removal check fails.
+set release_stages [expr {[info exists ::env(RESET_REPORT_RELEASE_STAGES)] ? $::env(RESET_REPORT_RELEASE_STAGES) : {
+  u_rx_reset_sync.* u_rx_reset_distribution.*
+  u_out_reset_sync.* u_out_reset_distribution.*
+  u_apb_reset_sync.* u_apb_reset_distribution.*
+  u_apb_peer_reset_sync.* u_apb_peer_reset_distribution.*
+}}]
+proc release_stage {pin} {
+  global release_stages
+  foreach pattern $release_stages {
+    if {[string match $pattern $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach path_end [find_timing_paths -path_delay min -to $reset_pins -group_path_count 1000000 -endpoint_path_count 1] {
   set pin [get_full_name [$path_end pin]]
   if {![dict exists $pin_group $pin]} {
@@ -184,8 +204,16 @@ foreach pin $reset_pins {
 }
 report INFO tied "$tied of [llength $reset_pins] reset pins are tied inactive"
 report INFO held "$held reset pins of spare flip-flops have no check, since their island's clock gate holds their clock off"
-if {[llength $removal_untimed]} {
-  report INFO crossing "[llength $removal_untimed] pins have no removal check (release across a crossing, hold waived by the SDC), first [lindex $removal_untimed 0]"
+set stage_pins {}
+foreach name $removal_untimed {
+  if {[release_stage $name]} {
+    lappend stage_pins $name
+  } else {
+    report FAIL removal "$name has a recovery check and no removal check"
+  }
+}
+if {[llength $stage_pins]} {
+  report INFO stages "[llength $stage_pins] pins of the rx, out and apb release stages have no removal check (reset from the core clock, hold waived by the SDC): [join [lsort $stage_pins]]"
 }
 
 foreach group $groups {
@@ -199,7 +227,7 @@ foreach group $groups {
   report [expr {$recovery_slack >= 0 ? "PASS" : "FAIL"}] $group \
     [format "%5d pins, recovery %7.3f ns at %s" $count $recovery_slack $recovery_pin]
   if {$removal_pin eq ""} {
-    report INFO $group [format "%5d pins, no removal check" $count]
+    report FAIL $group [format "%5d pins, no removal check" $count]
   } else {
     report [expr {$removal_slack >= 0 ? "PASS" : "FAIL"}] $group \
       [format "%5d pins, removal  %7.3f ns at %s" $count $removal_slack $removal_pin]
