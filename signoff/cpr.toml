@@ -141,14 +141,8 @@ reason = "each reset port is synchronized to the free core clock by its sequence
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_apb_reset_sequencer.delay_line[13]", "u_out_reset_sequencer.delay_line[13]", "u_rx_reset_sequencer.delay_line[13]"]
-reason = "a sequencer's delayed assertion resets its domain's two-flop reset synchronizer, which releases on the domain's own clock"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_core_reset_sequencer.delay_line[13]"]
-reason = "the core's delayed assertion also resets the peer side of each link and buffer; a running peer has already cleared that side on its own clock through the link, so the assertion changes nothing there, and at the release every such flip-flop's input equals its reset value"
+from = ["u_apb_reset_sequencer.delay_line[13]", "u_out_reset_sequencer.delay_line[13]", "u_rx_reset_sequencer.delay_line[13]", "u_core_reset_sequencer.delay_line[13]"]
+reason = "a sequencer's delayed assertion resets the two-flop synchronizer and distribution stage of each chain that it asserts (the core's also those of the rx, out and apb peer chains), which release on the chain's own clock"
 
 [[crossing]]
 scheme = "qualified"
