@@ -115,12 +115,17 @@ module link_tb;
   // domain resets
   logic       core_sync_n;
   logic [3:0] core_region_n;
+  logic       rx_peer_assert_n;
   logic       rx_sync_n;
   logic       rx_domain_n;
+  logic       out_peer_assert_n;
   logic       out_sync_n;
   logic       out_domain_n;
   logic       apb_sync_n;
   logic       apb_domain_n;
+  logic       apb_peer_assert_n;
+  logic       apb_peer_sync_n;
+  logic       apb_peer_n;
   logic       core_west_n;
   logic       core_centre_n;
   logic       core_south_east_n;
@@ -146,33 +151,39 @@ module link_tb;
   assign core_centre_n = core_region_n[1];
   assign core_south_east_n = core_region_n[3];
 
+  // the core's assertion enters the rx and out chains, which reset only peer
+  // sides, and a second apb chain for the apb link's peer side
+  assign rx_peer_assert_n = rx_assert_n & core_assert_n;
+  assign out_peer_assert_n = out_assert_n & core_assert_n;
+  assign apb_peer_assert_n = apb_assert_n & core_assert_n;
+
   reset_sync u_rx_reset_sync (
     .clk        (rx_clk),
-    .assert_n   (rx_assert_n),
+    .assert_n   (rx_peer_assert_n),
     .rst_sync_n (rx_sync_n)
   );
 
   reset_distribution u_rx_distribution (
     .clk          (rx_clk),
-    .assert_n     (rx_assert_n),
+    .assert_n     (rx_peer_assert_n),
     .rst_sync_n   (rx_sync_n),
     .scan_mode    (scan_mode),
-    .rst_port_n   (rx_rst_n),
+    .rst_port_n   (rx_rst_n & core_rst_n),
     .rst_region_n (rx_domain_n)
   );
 
   reset_sync u_out_reset_sync (
     .clk        (out_clk),
-    .assert_n   (out_assert_n),
+    .assert_n   (out_peer_assert_n),
     .rst_sync_n (out_sync_n)
   );
 
   reset_distribution u_out_distribution (
     .clk          (out_clk),
-    .assert_n     (out_assert_n),
+    .assert_n     (out_peer_assert_n),
     .rst_sync_n   (out_sync_n),
     .scan_mode    (scan_mode),
-    .rst_port_n   (out_rst_n),
+    .rst_port_n   (out_rst_n & core_rst_n),
     .rst_region_n (out_domain_n)
   );
 
@@ -191,16 +202,20 @@ module link_tb;
     .rst_region_n (apb_domain_n)
   );
 
-  // the peer side of each link and buffer is also reset by the core's
-  // assertion; +peer_reset_alone leaves it to the peer's own reset
-  logic peer_reset_by_core = 1'b1;
-  logic rx_side_n;
-  logic out_side_n;
-  logic apb_side_n;
+  reset_sync u_apb_peer_reset_sync (
+    .clk        (apb_clk),
+    .assert_n   (apb_peer_assert_n),
+    .rst_sync_n (apb_peer_sync_n)
+  );
 
-  assign rx_side_n = rx_domain_n & (core_assert_n | ~peer_reset_by_core);
-  assign out_side_n = out_domain_n & (core_assert_n | ~peer_reset_by_core);
-  assign apb_side_n = apb_domain_n & (core_assert_n | ~peer_reset_by_core);
+  reset_distribution u_apb_peer_distribution (
+    .clk          (apb_clk),
+    .assert_n     (apb_peer_assert_n),
+    .rst_sync_n   (apb_peer_sync_n),
+    .scan_mode    (scan_mode),
+    .rst_port_n   (apb_rst_n & core_rst_n),
+    .rst_region_n (apb_peer_n)
+  );
 
   // core clock root
   logic core_gated_clk;
@@ -249,7 +264,7 @@ module link_tb;
 
   link_peer_side u_rx_link_peer (
     .clk             (rx_clk),
-    .rst_n           (rx_side_n),
+    .rst_n           (rx_domain_n),
     .core_down_async (rx_core_down),
     .peer_down       (rx_peer_down),
     .link_open       (rx_peer_open),
@@ -270,7 +285,7 @@ module link_tb;
 
   link_peer_side u_out_link_peer (
     .clk             (out_clk),
-    .rst_n           (out_side_n),
+    .rst_n           (out_domain_n),
     .core_down_async (out_core_down),
     .peer_down       (out_peer_down),
     .link_open       (out_peer_open),
@@ -291,7 +306,7 @@ module link_tb;
 
   link_peer_side u_apb_link_peer (
     .clk             (apb_clk),
-    .rst_n           (apb_side_n),
+    .rst_n           (apb_peer_n),
     .core_down_async (apb_core_down),
     .peer_down       (apb_peer_down),
     .link_open       (apb_peer_open),
@@ -300,7 +315,6 @@ module link_tb;
 
   // pixel buffer, rx to core
   logic         traffic = 1'b1;
-  int unsigned  peer_late_edges = 0;
   int unsigned  px_write_percent = 70;
   int unsigned  px_read_percent = 60;
   int unsigned  evt_write_percent = 60;
@@ -319,7 +333,7 @@ module link_tb;
     .scan_en     (scan_en),
     .wr_clk      (rx_clk),
     .wr_sync_clk (rx_clk),
-    .wr_rst_n    (rx_side_n),
+    .wr_rst_n    (rx_domain_n),
     .wr_open     (rx_peer_open),
     .wr_clear    (rx_peer_clear),
     .wr_valid    (px_valid),
@@ -343,10 +357,10 @@ module link_tb;
     .write_enable  (traffic),
     .write_percent (px_write_percent),
     .read_percent  (px_read_percent),
-    .write_late    (peer_late_edges),
+    .write_late    (0),
     .read_late     (1),
     .wr_clk        (rx_clk),
-    .wr_rst_n      (rx_side_n),
+    .wr_rst_n      (rx_domain_n),
     .wr_open       (rx_peer_open),
     .wr_valid      (px_valid),
     .wr_ready      (px_ready),
@@ -382,7 +396,7 @@ module link_tb;
     .wr_data     (evt_in_data),
     .rd_clk      (out_clk),
     .rd_sync_clk (out_clk),
-    .rd_rst_n    (out_side_n),
+    .rd_rst_n    (out_domain_n),
     .rd_open     (out_peer_open),
     .rd_clear    (out_peer_clear),
     .rd_valid    (evt_valid),
@@ -399,7 +413,7 @@ module link_tb;
     .write_percent (evt_write_percent),
     .read_percent  (evt_read_percent),
     .write_late    (1),
-    .read_late     (peer_late_edges),
+    .read_late     (0),
     .wr_clk        (core_gated_clk),
     .wr_rst_n      (core_south_east_n),
     .wr_open       (out_core_open),
@@ -407,7 +421,7 @@ module link_tb;
     .wr_ready      (evt_in_ready),
     .wr_data       (evt_in_data),
     .rd_clk        (out_clk),
-    .rd_rst_n      (out_side_n),
+    .rd_rst_n      (out_domain_n),
     .rd_open       (out_peer_open),
     .rd_valid      (evt_valid),
     .rd_ready      (evt_ready),
@@ -423,7 +437,7 @@ module link_tb;
     .clk_gated  (core_gated_clk),
     .peer_clk   (rx_clk),
     .core_rst_n (core_west_n),
-    .peer_rst_n (rx_side_n),
+    .peer_rst_n (rx_domain_n),
     .core_warn  (core_warn),
     .peer_busy  (rx_busy),
     .core_down  (rx_core_down),
@@ -442,7 +456,7 @@ module link_tb;
     .clk_gated  (core_gated_clk),
     .peer_clk   (out_clk),
     .core_rst_n (core_south_east_n),
-    .peer_rst_n (out_side_n),
+    .peer_rst_n (out_domain_n),
     .core_warn  (core_warn),
     .peer_busy  (out_busy),
     .core_down  (out_core_down),
@@ -461,7 +475,7 @@ module link_tb;
     .clk_gated  (core_gated_clk),
     .peer_clk   (apb_clk),
     .core_rst_n (core_centre_n),
-    .peer_rst_n (apb_side_n),
+    .peer_rst_n (apb_peer_n),
     .core_warn  (core_warn),
     .peer_busy  (apb_busy),
     .core_down  (apb_core_down),
@@ -900,11 +914,7 @@ module link_tb;
       rounds = 40;
     end
     void'($urandom(seed));
-    if ($test$plusargs("peer_reset_alone")) begin
-      peer_reset_by_core = 1'b0;
-      peer_late_edges = 3;
-    end
-    $display("tb: seed %0d, %0d random rounds, peer sides reset by the core: %0d", seed, rounds, peer_reset_by_core);
+    $display("tb: seed %0d, %0d random rounds", seed, rounds);
 
     // ports high first lets a two-state run from a random start see a
     // falling reset, since it models asynchronous resets by their edge
