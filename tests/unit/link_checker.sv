@@ -7,6 +7,7 @@ module link_checker #(
   input logic peer_clk,
   input logic core_rst_n,
   input logic peer_rst_n,
+  input logic core_assert_n,
   input logic core_warn,
   input logic peer_busy,
   input logic core_down,
@@ -25,6 +26,10 @@ module link_checker #(
   logic        gated_edge_down = 1'b0;
   logic        gated_edge_release = 1'b0;
   logic        core_down_seen = 1'b1;
+  int unsigned core_releases = 0;
+  int unsigned peer_edges_released = 0;
+  logic        core_reset_pending = 1'b1;
+  realtime     peer_edge_time = -1.0;
 
   // the power-up state is unknown until the first reset has reached every flop
   task automatic fail(string message);
@@ -46,6 +51,40 @@ module link_checker #(
     if (peer_open && peer_down) begin
       fail("peer side open while it reports itself down");
     end
+  end
+
+  // The peer side must leave a core reset on an edge of its own clock, no
+  // earlier than the third after core_assert_n rose (two synchronizer stages,
+  // then the distribution stage). Edges count only while core_assert_n is
+  // high, so a release by core_assert_n itself counts none.
+  always @(posedge peer_clk) begin
+    peer_edge_time = $realtime;
+    if (core_assert_n) begin
+      peer_edges_released++;
+    end
+  end
+
+  always @(negedge core_assert_n) begin
+    core_reset_pending = 1'b1;
+    peer_edges_released = 0;
+  end
+
+  always @(posedge peer_rst_n) begin
+    if (peer_edge_time != $realtime) begin
+      fail("peer side left its reset between edges of its own clock");
+    end
+    if (!core_assert_n) begin
+      fail("peer side left its reset while the core's assertion was low");
+    end else if (core_reset_pending) begin
+      if (armed) begin
+        core_releases++;
+      end
+      if (peer_edges_released < 3) begin
+        fail($sformatf("peer side left a core reset on edge %0d of its clock after core_assert_n rose, not behind its synchronizer",
+                       peer_edges_released));
+      end
+    end
+    core_reset_pending = 1'b0;
   end
 
   // the gated side must see the link down, then released, before it opens

@@ -14,6 +14,7 @@ module link_tb;
   logic apb_clk = 1'b0;
   logic rx_run = 1'b1;
   logic out_run = 1'b1;
+  logic apb_run = 1'b1;
 
   initial begin
     #0.7ns;
@@ -48,7 +49,9 @@ module link_tb;
     #1.1ns;
     forever begin
       #(APB_PERIOD / 2);
-      apb_clk = ~apb_clk;
+      if (apb_run || apb_clk) begin
+        apb_clk = ~apb_clk;
+      end
     end
   end
 
@@ -432,58 +435,61 @@ module link_tb;
   link_checker #(
     .NAME ("rx link")
   ) u_rx_link_check (
-    .armed      (armed),
-    .clk_free   (core_clk),
-    .clk_gated  (core_gated_clk),
-    .peer_clk   (rx_clk),
-    .core_rst_n (core_west_n),
-    .peer_rst_n (rx_domain_n),
-    .core_warn  (core_warn),
-    .peer_busy  (rx_busy),
-    .core_down  (rx_core_down),
-    .core_open  (rx_core_open),
-    .core_clear (rx_core_clear),
-    .peer_down  (rx_peer_down),
-    .peer_open  (rx_peer_open),
-    .peer_clear (rx_peer_clear)
+    .armed         (armed),
+    .clk_free      (core_clk),
+    .clk_gated     (core_gated_clk),
+    .peer_clk      (rx_clk),
+    .core_rst_n    (core_west_n),
+    .peer_rst_n    (rx_domain_n),
+    .core_assert_n (core_assert_n),
+    .core_warn     (core_warn),
+    .peer_busy     (rx_busy),
+    .core_down     (rx_core_down),
+    .core_open     (rx_core_open),
+    .core_clear    (rx_core_clear),
+    .peer_down     (rx_peer_down),
+    .peer_open     (rx_peer_open),
+    .peer_clear    (rx_peer_clear)
   );
 
   link_checker #(
     .NAME ("out link")
   ) u_out_link_check (
-    .armed      (armed),
-    .clk_free   (core_clk),
-    .clk_gated  (core_gated_clk),
-    .peer_clk   (out_clk),
-    .core_rst_n (core_south_east_n),
-    .peer_rst_n (out_domain_n),
-    .core_warn  (core_warn),
-    .peer_busy  (out_busy),
-    .core_down  (out_core_down),
-    .core_open  (out_core_open),
-    .core_clear (out_core_clear),
-    .peer_down  (out_peer_down),
-    .peer_open  (out_peer_open),
-    .peer_clear (out_peer_clear)
+    .armed         (armed),
+    .clk_free      (core_clk),
+    .clk_gated     (core_gated_clk),
+    .peer_clk      (out_clk),
+    .core_rst_n    (core_south_east_n),
+    .peer_rst_n    (out_domain_n),
+    .core_assert_n (core_assert_n),
+    .core_warn     (core_warn),
+    .peer_busy     (out_busy),
+    .core_down     (out_core_down),
+    .core_open     (out_core_open),
+    .core_clear    (out_core_clear),
+    .peer_down     (out_peer_down),
+    .peer_open     (out_peer_open),
+    .peer_clear    (out_peer_clear)
   );
 
   link_checker #(
     .NAME ("apb link")
   ) u_apb_link_check (
-    .armed      (armed),
-    .clk_free   (core_clk),
-    .clk_gated  (core_gated_clk),
-    .peer_clk   (apb_clk),
-    .core_rst_n (core_centre_n),
-    .peer_rst_n (apb_peer_n),
-    .core_warn  (core_warn),
-    .peer_busy  (apb_busy),
-    .core_down  (apb_core_down),
-    .core_open  (apb_core_open),
-    .core_clear (apb_core_clear),
-    .peer_down  (apb_peer_down),
-    .peer_open  (apb_peer_open),
-    .peer_clear (apb_peer_clear)
+    .armed         (armed),
+    .clk_free      (core_clk),
+    .clk_gated     (core_gated_clk),
+    .peer_clk      (apb_clk),
+    .core_rst_n    (core_centre_n),
+    .peer_rst_n    (apb_peer_n),
+    .core_assert_n (core_assert_n),
+    .core_warn     (core_warn),
+    .peer_busy     (apb_busy),
+    .core_down     (apb_core_down),
+    .core_open     (apb_core_open),
+    .core_clear    (apb_core_clear),
+    .peer_down     (apb_peer_down),
+    .peer_open     (apb_peer_open),
+    .peer_clear    (apb_peer_clear)
   );
 
   // scan bypass of the distribution stage
@@ -518,6 +524,31 @@ module link_tb;
     $display("%t tb: ERROR %s", $realtime, message);
   endtask
 
+  // a core reset reaches every peer side, and the apb registers only through
+  // their own port
+  int unsigned core_resets_apb_kept = 0;
+
+  always @(negedge core_assert_n) begin
+    #1ps;
+    if (armed) begin
+      if (rx_domain_n || out_domain_n || apb_peer_n) begin
+        fail("a core reset did not reach every peer side");
+      end
+      if (apb_assert_n) begin
+        core_resets_apb_kept++;
+        if (!apb_domain_n) begin
+          fail("a core reset reached the apb registers");
+        end
+      end
+    end
+  end
+
+  always @(negedge apb_domain_n) begin
+    if (armed && apb_assert_n) begin
+      fail("apb registers reset while the apb sequencer's assertion was high");
+    end
+  end
+
   function automatic logic links_up();
     return rx_core_open && rx_peer_open && out_core_open && out_peer_open && apb_core_open && apb_peer_open;
   endfunction
@@ -545,6 +576,7 @@ module link_tb;
 
     rx_run = 1'b1;
     out_run = 1'b1;
+    apb_run = 1'b1;
     set_core_stop(1'b0);
     start = $realtime;
     up = 1'b0;
@@ -599,6 +631,77 @@ module link_tb;
       1: @(posedge out_peer_open);
       default: @(posedge apb_peer_open);
     endcase
+  endtask
+
+  function automatic string link_name(int unsigned link);
+    case (link)
+      0: return "rx";
+      1: return "out";
+      default: return "apb";
+    endcase
+  endfunction
+
+  function automatic logic peer_reset_n(int unsigned link);
+    case (link)
+      0: return rx_domain_n;
+      1: return out_domain_n;
+      default: return apb_peer_n;
+    endcase
+  endfunction
+
+  function automatic logic link_closed(int unsigned link);
+    case (link)
+      0: return rx_peer_down && !rx_peer_open && !rx_core_open;
+      1: return out_peer_down && !out_peer_open && !out_core_open;
+      default: return apb_peer_down && !apb_peer_open && !apb_core_open;
+    endcase
+  endfunction
+
+  task automatic set_peer_run(int unsigned link, logic value);
+    case (link)
+      0: rx_run = value;
+      1: out_run = value;
+      default: apb_run = value;
+    endcase
+  endtask
+
+  task automatic wait_peer_edge(int unsigned link);
+    case (link)
+      0: @(posedge rx_clk);
+      1: @(posedge out_clk);
+      default: @(posedge apb_clk);
+    endcase
+  endtask
+
+  task automatic check_peer_held(int unsigned link, string phase);
+    if (peer_reset_n(link)) begin
+      fail($sformatf("%s: %s peer side out of reset with its clock stopped", phase, link_name(link)));
+    end
+    if (!link_closed(link)) begin
+      fail($sformatf("%s: %s link open or peer_down low with the peer clock stopped", phase, link_name(link)));
+    end
+  endtask
+
+  // the restarted clock must first pass the synchronizer and the
+  // distribution stage, so the reset rises on its third edge
+  task automatic restart_peer(int unsigned link, string phase);
+    int unsigned edges;
+
+    check_peer_held(link, phase);
+    set_peer_run(link, 1'b1);
+    edges = 0;
+    while (!peer_reset_n(link) && (edges < 8)) begin
+      wait_peer_edge(link);
+      edges++;
+      #1ps;
+      if (!link_closed(link)) begin
+        fail($sformatf("%s: %s link open before its peer side left the core reset", phase, link_name(link)));
+      end
+    end
+    if (edges != 3) begin
+      fail($sformatf("%s: %s peer side left the core reset on edge %0d of its restarted clock, not the third",
+                     phase, link_name(link), edges));
+    end
   endtask
 
   function automatic realtime peer_period(int unsigned link);
@@ -1038,6 +1141,25 @@ module link_tb;
     join
     settle("core reset while peer clocks stopped, peers back during it");
 
+    name = "core reset while peer clocks stopped, peers back well after it";
+    rx_run = 1'b0;
+    out_run = 1'b0;
+    apb_run = 1'b0;
+    #100ns;
+    pulse_reset(core_rst_n, MIN_RESET);
+    @(posedge core_assert_n);
+    repeat (8) begin
+      #100ns;
+      for (int unsigned link = 0; link < 3; link++) begin
+        check_peer_held(link, name);
+      end
+    end
+    for (int unsigned link = 0; link < 3; link++) begin
+      restart_peer(link, name);
+      #200ns;
+    end
+    settle(name);
+
     set_core_stop(1'b1);
     #100ns;
     pulse_reset(rx_rst_n, MIN_RESET);
@@ -1088,6 +1210,12 @@ module link_tb;
       settle(name);
     end
 
+    if ((u_rx_link_check.core_releases == 0) || (u_out_link_check.core_releases == 0) || (u_apb_link_check.core_releases == 0)) begin
+      fail("a peer side never left a core reset");
+    end
+    if (core_resets_apb_kept == 0) begin
+      fail("no core reset came while the apb registers were out of reset");
+    end
     errors += u_pixel_check.errors + u_event_check.errors;
     errors += u_rx_link_check.errors + u_out_link_check.errors + u_apb_link_check.errors;
     $display("tb: pixel buffer %0d words delivered, %0d taken while closed, %0d taken in the reader's reset (%0d in one reset, edge %0d at most)",
@@ -1096,6 +1224,8 @@ module link_tb;
              u_event_check.reads, u_event_check.reads_closed, u_event_check.late_reads, u_event_check.late_reads_most, u_event_check.late_read_edge_max);
     $display("tb: link openings rx %0d, out %0d, apb %0d",
              u_rx_link_check.openings, u_out_link_check.openings, u_apb_link_check.openings);
+    $display("tb: peer sides out of a core reset rx %0d, out %0d, apb %0d; core resets that kept the apb registers %0d",
+             u_rx_link_check.core_releases, u_out_link_check.core_releases, u_apb_link_check.core_releases, core_resets_apb_kept);
     if (errors == 0) begin
       $display("PASS: %0d phases", phases);
     end else begin
