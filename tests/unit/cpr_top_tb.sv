@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module cpr_top_tb;
+module cpr_top_tb #(
+  parameter int LANES = 8
+);
   import cpr_model_pkg::*;
 
   // clocks
@@ -11,13 +13,26 @@ module cpr_top_tb;
   logic scan_clk = 0;
 
   initial forever #4.0 core_clk = ~core_clk;
+
+  // rx_clk and out_clk stop low after a whole cycle and resume half a period after restart
+  bit rx_running = 1;
+  bit out_running = 1;
+
   initial begin
     #1.3;
-    forever #5.0 rx_clk = ~rx_clk;
+    forever begin
+      #5.0 rx_clk = 1;
+      #5.0 rx_clk = 0;
+      if (!rx_running) wait (rx_running);
+    end
   end
   initial begin
     #2.7;
-    forever #6.25 out_clk = ~out_clk;
+    forever begin
+      #6.25 out_clk = 1;
+      #6.25 out_clk = 0;
+      if (!out_running) wait (out_running);
+    end
   end
   // a stretched low phase moves apb_clk against core_clk, as an independent source may
   real apb_stretch = 0.0;
@@ -60,7 +75,9 @@ module cpr_top_tb;
   logic frame_trigger = 0;
   logic [15:0] scan_out;
 
-  cpr dut (
+  cpr #(
+    .LANES (LANES)
+  ) dut (
     .core_clk      (core_clk),
     .rx_clk        (rx_clk),
     .out_clk       (out_clk),

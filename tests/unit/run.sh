@@ -9,22 +9,24 @@ rtl=$root/rtl
 unit=$root/tests/unit
 status=0
 
+# a run named top.variant builds the same top module into its own folder
 build_and_run() {
-  top=$1
+  name=$1
+  top=${name%%.*}
   shift
   if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-ZERODLY \
-      --top-module "$top" -Mdir "$out/$top" "$@" > "$out/$top.build.log" 2>&1; then
-    echo "$top: FAIL, build error in $out/$top.build.log"
+      --top-module "$top" -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1; then
+    echo "$name: FAIL, build error in $out/$name.build.log"
     status=1
     return
   fi
-  if "$out/$top/V$top" > "$out/$top.log" 2>&1; then
-    echo "$top: pass"
+  if "$out/$name/V$top" > "$out/$name.log" 2>&1; then
+    echo "$name: pass"
   else
-    echo "$top: FAIL"
+    echo "$name: FAIL"
     status=1
   fi
-  grep -E "^FAIL|passed, " "$out/$top.log"
+  grep -E "^FAIL|passed, " "$out/$name.log"
 }
 
 build_and_run apb_core_tb "$rtl/cpr_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/revision_bit.sv" \
@@ -39,11 +41,12 @@ build_and_run spectrum_readout_tb "$rtl/cpr_pkg.sv" "$rtl/clock_gate.sv" "$root/
 build_and_run link_tb -f "$unit/link_tb.f"
 
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-build_and_run cpr_top_tb -DFUNCTIONAL -Wno-lint -Wno-style "$rtl/cpr_pkg.sv" \
-  $(ls "$rtl"/*.sv | grep -v /cpr_pkg.sv) "$root"/tb/cells/*.sv \
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$root/tb/cpr_model.sv" "$unit/cpr_top_tb.sv"
+top_files="$rtl/cpr_pkg.sv $(ls "$rtl"/*.sv | grep -v /cpr_pkg.sv) $(ls "$root"/tb/cells/*.sv)
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  $root/tb/cpr_model.sv $unit/cpr_top_tb.sv"
+build_and_run cpr_top_tb -DFUNCTIONAL -Wno-lint -Wno-style $top_files
+build_and_run cpr_top_tb.lanes4 -DFUNCTIONAL -Wno-lint -Wno-style -GLANES=4 $top_files
 build_and_run bin_bank_merge_tb -DFUNCTIONAL -Wno-lint -Wno-style "$rtl/cpr_pkg.sv" "$rtl/bin_bank.sv" \
   "$rtl/bin_mem.sv" "$rtl/clock_gate.sv" "$root/tb/cells/sg13g2_slgcp_1.sv" \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
