@@ -242,13 +242,22 @@ module cpr_top_tb #(
   beat_t beat_queue[$];
   logic ready_seen = 0;
 
+  // with model_at_core set the model follows the pixel buffer's read side instead of the port,
+  // for cases in which beats taken at the port are lost in the buffer
+  bit model_at_core = 0;
+  beat_t port_beats[$];
+  realtime port_times[$];
+
   always @(negedge rx_clk) ready_seen = px_ready;
 
   always @(posedge rx_clk) begin
     if (px_valid && ready_seen) begin
       beat_t taken;
       taken = beat_queue.pop_front();
-      model.beat(taken.data, taken.sof);
+      if (model_at_core) begin
+        port_beats.push_back(taken);
+        port_times.push_back($realtime);
+      end else model.beat(taken.data, taken.sof);
     end
     #1.0;
     if (beat_queue.size() > 0) begin
@@ -258,6 +267,35 @@ module cpr_top_tb #(
     end else begin
       px_valid = 0;
       px_sof = 0;
+    end
+  end
+
+  // beats as the core reads them, each with the number of rx link closures before it; a closure
+  // aborts the frame in the model
+  beat_t core_beats[$];
+  int core_beat_closures[$];
+  int link_closures = 0;
+  bit rx_link_was_open = 1;
+
+  always @(negedge core_clk) begin
+    if (model_at_core) begin
+      if (!dut.rx_core_open) begin
+        if (rx_link_was_open) begin
+          link_closures++;
+          model.abort();
+        end
+        rx_link_was_open = 0;
+      end else begin
+        rx_link_was_open = 1;
+        if (dut.pixel_valid && dut.pixel_ready) begin
+          beat_t read;
+          read.data = dut.pixel_data[127:0];
+          read.sof = dut.pixel_data[128];
+          core_beats.push_back(read);
+          core_beat_closures.push_back(link_closures);
+          model.beat(read.data, read.sof);
+        end
+      end
     end
   end
 
@@ -295,10 +333,13 @@ module cpr_top_tb #(
   int unexpected_events = 0;
   int wrong_events = 0;
   int events_matched = 0;
+  int events_of_frame[int];
 
   always @(negedge out_clk) begin
     if (evt_valid && evt_ready) begin
       if (evt_data[63:62] == 2'b01) begin
+        if (events_of_frame.exists(evt_data[61:54])) events_of_frame[evt_data[61:54]]++;
+        else events_of_frame[evt_data[61:54]] = 1;
         if (model.events.size() == 0) begin
           unexpected_events++;
           $display("FAIL %0.1f ns: event %016h with no event expected", $realtime, evt_data);
@@ -717,6 +758,232 @@ module cpr_top_tb #(
     end_case();
   endtask
 
+  // every pixel at pedestal 0 and gain 1; the write data register is copied at each command, so
+  // it is written once and the next pixel is staged while the access runs
+  task automatic calibrate_all();
+    logic [31:0] ignored;
+    bit error;
+    int refused = 0;
+    apb_write(CAL_WRITE_DATA, {16'd256, 16'd0}, "calibration");
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      int tries = 0;
+      apb_write(CAL_PIXEL, pixel, "calibration");
+      do begin
+        apb_access(1, CAL_COMMAND, 32'd1, ignored, error);
+        tries++;
+      end while (error && tries < 200);
+      if (error) refused++;
+      model.write_calibration(pixel, 0, 256);
+    end
+    check(refused == 0, $sformatf("calibration: %0d writes never accepted", refused));
+    wait_status(CAL_BUSY, 0, "calibration of every pixel");
+  endtask
+
+  // photons on a 3 x 3 grid of sites, so no two share a 3 x 3 block; every sixteenth is rejected
+  function automatic void photon_frame(cpr_frame frame, int count);
+    int sites[441];
+    foreach (sites[i]) sites[i] = i;
+    for (int i = 440; i > 0; i--) begin
+      int j = $urandom_range(i);
+      int swap = sites[i];
+      sites[i] = sites[j];
+      sites[j] = swap;
+    end
+    frame.clear();
+    for (int k = 0; k < count; k++)
+      photon(frame, 3 * (sites[k] / 21), 3 * (sites[k] % 21), $urandom_range(300, 3000),
+             k % 16 == 5);
+  endfunction
+
+  function automatic int frame_events(int frame);
+    return events_of_frame.exists(frame & 8'hFF) ? events_of_frame[frame & 8'hFF] : 0;
+  endfunction
+
+  // accepted seeds of a whole frame, or of its beats up to a last decided one
+  function automatic int accepted_seeds(cpr_frame frame, int last_beat = BEATS - 1);
+    seed_t seeds[$];
+    int count = 0;
+    model.frame_seeds(frame, model.settings_in_use, seeds);
+    foreach (seeds[i]) if (seeds[i].accepted && seeds[i].beat <= last_beat) count++;
+    return count;
+  endfunction
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #1.0;
+    core_rst_n = 0;
+    model.core_reset();
+    #200.0;
+    core_rst_n = 1;
+  endtask
+
+  // default settings, empty bins and counts from 0, with the calibration kept
+  task automatic fresh_core(string what);
+    core_reset_pulse();
+    wait_status(LINK_UP, 1, what);
+    wait_status(MIRROR_VALID, 1, what);
+    wait_status(CLEAR_DONE, 1, what);
+    apb_write(COMMAND, 32'd4, "CLEAR_LINK_LOST");
+  endtask
+
+  task automatic hold_output(bit ready_low);
+    if (ready_low) begin
+      @(posedge out_clk);
+      #1.0;
+      evt_ready = 0;
+    end else out_running = 0;
+  endtask
+
+  task automatic release_output();
+    if (!evt_ready) begin
+      @(posedge out_clk);
+      #1.0;
+      evt_ready = 1;
+    end
+    out_running = 1;
+  endtask
+
+  // rx reset while a held event output has backed the core up to px_ready. The output is held
+  // once stop_beats beats have been taken; rx_rst_n falls reset_cycles core_clk cycles after that,
+  // or after px_ready has held the stream for 20 rx_clk cycles, and the output returns
+  // restart_cycles cycles after the fall
+  task automatic rx_reset_held_back(string name, bit ready_low, int stop_beats, int reset_cycles,
+                                    bit after_backup, int restart_cycles);
+    cpr_frame frame = new();
+    cpr_frame next = new();
+    logic [31:0] value;
+    logic [31:0] dropped_before;
+    beat_t after_reset[$];
+    beat_t read_after[$];
+    int frame_number;
+    int read_before = 0;
+    int last_decided;
+    int expected_events;
+    int held = 0;
+    int waited = 0;
+    int mismatches = 0;
+    realtime rise;
+    string from = after_backup ? "the back-up" : "the hold";
+    begin_case(name);
+    photon_frame(frame, 300);
+    photon_frame(next, 300);
+    $display({"INFO %s: output held after %0d beats, rx reset %0d core_clk cycles after %s, ",
+              "output back %0d cycles after the reset"}, name, stop_beats, reset_cycles, from,
+             restart_cycles);
+
+    fresh_core("core reset before the frame");
+    apb_read(DROPPED_BEATS, dropped_before);
+    port_beats.delete();
+    port_times.delete();
+    core_beats.delete();
+    core_beat_closures.delete();
+    events_of_frame.delete();
+    link_closures = 0;
+    rx_link_was_open = 1;
+    model_at_core = 1;
+    frame_number = model.frame_number;
+
+    // the frame, then the held output and the back-up
+    send_frame(frame);
+    while (port_beats.size() < stop_beats) @(posedge core_clk);
+    hold_output(ready_low);
+    if (after_backup) begin
+      while (held < 20 && waited < 2000) begin
+        @(posedge rx_clk);
+        held = px_valid && !px_ready ? held + 1 : 0;
+        waited++;
+      end
+      check(held == 20, "bench: the stream never backed up to px_ready");
+    end
+    repeat (reset_cycles) @(posedge core_clk);
+    check(px_valid && !px_ready, "bench: px_ready is 1 at the rx reset, so nothing is held back");
+
+    // the rx reset, with the rest of the frame still offered
+    @(posedge core_clk);
+    #1.0;
+    rx_rst_n = 0;
+    fork
+      begin
+        #200.0;
+        rx_rst_n = 1;
+        rise = $realtime;
+      end
+      begin
+        repeat (restart_cycles) @(posedge core_clk);
+        release_output();
+      end
+    join
+    wait_rx_done();
+    wait_events();
+
+    // the core read beats 0 to b of the frame, then only beats taken after the reset
+    foreach (core_beats[i])
+      if (core_beat_closures[i] == 0) read_before++;
+      else read_after.push_back(core_beats[i]);
+    foreach (port_beats[i]) if (port_times[i] > rise) after_reset.push_back(port_beats[i]);
+    check(link_closures == 1, $sformatf("rx link closed %0d times", link_closures));
+    check(read_before < BEATS - 1 - 8,
+          $sformatf("bench: the core read %0d beats before the rx reset", read_before));
+    for (int i = 0; i < read_before; i++)
+      if (core_beats[i].data != frame.beat(i) || core_beats[i].sof != (i == 0)) mismatches++;
+    check(mismatches == 0, $sformatf("%0d of the %0d beats read before the rx reset differ",
+                                     mismatches, read_before));
+    mismatches = 0;
+    foreach (read_after[i])
+      if (i >= after_reset.size() || read_after[i].data != after_reset[i].data || read_after[i].sof)
+        mismatches++;
+    check(read_after.size() == after_reset.size() && mismatches == 0,
+          $sformatf("%0d beats read after the rx reset, %0d differ, against %0d taken after it",
+                    read_after.size(), mismatches, after_reset.size()));
+    $display("INFO %s: %0d beats read before the rx reset, %0d taken after it", name, read_before,
+             after_reset.size());
+
+    // seeds of the beats up to 9 before the last one read, with the sums of the pixels sent
+    last_decided = read_before - 1 - DECISION_LAG;
+    expected_events = accepted_seeds(frame, last_decided);
+    value = frame_events(frame_number);
+    check(value == expected_events,
+          $sformatf("aborted frame %0d: %0d events, expected %0d for the seeds of beats 0 to %0d",
+                    frame_number, value, expected_events, last_decided));
+    repeat (20) @(posedge apb_clk);
+    apb_read(DROPPED_BEATS, value);
+    check(value == dropped_before + after_reset.size(),
+          $sformatf("DROPPED_BEATS rose by %0d, expected %0d, the beats taken after the rx reset",
+                    value - dropped_before, after_reset.size()));
+    check_mirror("after the aborted frame", 0);
+
+    // a normal frame behind it, then its spectrum
+    send_frame(next);
+    wait_rx_done();
+    wait_events();
+    expected_events = accepted_seeds(next);
+    value = frame_events(frame_number + 1);
+    check(value == expected_events, $sformatf("next frame %0d: %0d events, expected %0d",
+                                              frame_number + 1, value, expected_events));
+    model_at_core = 0;
+    readout(0, 0, "readout");
+    check_mirror("after the next frame", 1);
+    end_case();
+  endtask
+
+  task automatic case_rx_reset_held_back();
+    bit [31:0] seeds[3] = '{32'd11, 32'd2024, 32'd7};
+    begin_case("calibrate_every_pixel");
+    wait_rx_done();
+    wait_events();
+    calibrate_all();
+    end_case();
+
+    rx_reset_held_back("rx_reset_out_clk_stopped", 0, 150, 400, 0, 150);
+    rx_reset_held_back("rx_reset_evt_ready_low", 1, 150, 400, 0, 150);
+    foreach (seeds[i]) begin
+      void'($urandom(seeds[i]));
+      rx_reset_held_back($sformatf("rx_reset_out_clk_stopped_seed_%0d", seeds[i]), 0,
+                         $urandom_range(100, 260), $urandom_range(0, 300), 1,
+                         $urandom_range(60, 400));
+    end
+  endtask
+
   initial begin
     start_up();
     build_frames();
@@ -724,14 +991,15 @@ module cpr_top_tb #(
     case_mirror_core_reset();
     case_mirror_apb_reset();
     case_counts_across_readouts();
+    case_rx_reset_held_back();
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
     if (cases_failed != 0) $fatal(1, "cpr_top_tb: %0d cases failed", cases_failed);
     $finish;
   end
 
   initial begin
-    #2ms;
-    $display("FAIL watchdog: run still going after 2 ms");
+    #5ms;
+    $display("FAIL watchdog: run still going after 5 ms");
     $fatal(1, "cpr_top_tb: watchdog");
   end
 
