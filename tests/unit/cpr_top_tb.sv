@@ -178,6 +178,13 @@ module cpr_top_tb #(
   // so no sample races the clock mux in front of the block's flip-flops
   realtime apb_last_end = -1.0;
   realtime apb_end_time;
+  longint core_edges = 0;
+  longint apb_edges = 0;
+  longint sample_core_edges;
+  longint sample_apb_edges;
+
+  always @(posedge core_clk) core_edges++;
+  always @(posedge apb_clk) apb_edges++;
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data,
                             output logic [31:0] read_data, output bit error);
@@ -201,6 +208,8 @@ module cpr_top_tb #(
     end
     read_data = apb_prdata;
     error = apb_pslverr || !apb_pready;
+    sample_core_edges = core_edges;
+    sample_apb_edges = apb_edges;
     @(posedge apb_clk);
     #1.0;
     apb_psel = 0;
@@ -984,6 +993,115 @@ module cpr_top_tb #(
     end
   endtask
 
+  // LINK_UP polled back to back from a reset port's rise. The figures count core_clk and apb_clk
+  // edges from the rise to the sample of the first read of 1, and of the last read of 0
+  task automatic link_up_after_rise(string what, longint rise_core, longint rise_apb);
+    logic [31:0] status;
+    longint last_core = -1;
+    longint last_apb = -1;
+    int polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      if (!status[LINK_UP]) begin
+        last_core = sample_core_edges - rise_core;
+        last_apb = sample_apb_edges - rise_apb;
+      end
+      polls++;
+    end while (!status[LINK_UP] && polls < 500);
+    check(status[LINK_UP], $sformatf("%s: LINK_UP never returned", what));
+    $display({"FIGURE LANES=%0d LINK_UP after %s: 1 at %0d core_clk / %0d apb_clk cycles after ",
+              "the rise, 0 at %0d / %0d"}, LANES, what, sample_core_edges - rise_core,
+             sample_apb_edges - rise_apb, last_core, last_apb);
+    check(sample_core_edges - rise_core >= 16,
+          $sformatf("%s: LINK_UP 1 within %0d core_clk cycles of the rise", what,
+                    sample_core_edges - rise_core));
+  endtask
+
+  // core reset with rx_clk and out_clk stopped low; they return well after it has ended
+  task automatic case_core_reset_peer_clocks_stopped();
+    cpr_frame frame = new();
+    logic [31:0] status;
+    int open_ports = 0;
+    begin_case("core_reset_peer_clocks_stopped");
+    photon_frame(frame, 200);
+    wait_rx_done();
+    wait_events();
+    rx_running = 0;
+    out_running = 0;
+    #50.0;
+
+    // both ports stay closed from the delayed assertion until their clocks return
+    core_reset_pulse();
+    for (int k = 0; k < 50; k++) begin
+      if (px_ready || evt_valid) open_ports++;
+      #100.0;
+    end
+    check(open_ports == 0, $sformatf("px_ready or evt_valid 1 in %0d of 50 samples, clocks stopped",
+                                     open_ports));
+    apb_read(STATUS, status);
+    check(status[LINK_UP], "LINK_UP is 0 after the core reset with rx_clk and out_clk stopped");
+    check(status[LINK_LOST], "LINK_LOST is 0 after the core reset");
+
+    rx_running = 1;
+    out_running = 1;
+    wait_status(LINK_UP, 1, "after the peer clocks returned");
+    wait_status(MIRROR_VALID, 1, "after the peer clocks returned");
+    wait_status(CLEAR_DONE, 1, "after the peer clocks returned");
+    apb_write(COMMAND, 32'd4, "CLEAR_LINK_LOST");
+    check_mirror("after the core reset", 0);
+
+    events_of_frame.delete();
+    send_frame(frame);
+    wait_rx_done();
+    wait_events();
+    check(frame_events(0) == accepted_seeds(frame),
+          $sformatf("frame 0 after the core reset: %0d events, expected %0d", frame_events(0),
+                    accepted_seeds(frame)));
+    readout(0, 0, "readout after the core reset");
+    check_mirror("after a frame and a readout", 1);
+    end_case();
+  endtask
+
+  // LINK_UP after a core reset and after an apb reset, every clock running
+  task automatic case_link_up_figures();
+    longint rise_core;
+    longint rise_apb;
+    logic [31:0] status;
+    cpr_frame frame = new();
+    begin_case("link_up_figures");
+    wait_rx_done();
+    wait_events();
+
+    core_reset_pulse();
+    rise_core = core_edges;
+    rise_apb = apb_edges;
+    link_up_after_rise("a core reset", rise_core, rise_apb);
+    wait_status(MIRROR_VALID, 1, "after the core reset");
+    wait_status(CLEAR_DONE, 1, "after the core reset");
+    apb_write(COMMAND, 32'd4, "CLEAR_LINK_LOST");
+
+    @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 0;
+    #200.0;
+    apb_rst_n = 1;
+    rise_core = core_edges;
+    rise_apb = apb_edges;
+    link_up_after_rise("an apb reset", rise_core, rise_apb);
+    wait_status(MIRROR_VALID, 1, "after the apb reset");
+    apb_read(STATUS, status);
+    check(!status[LINK_LOST], "LINK_LOST is 1 after an apb reset");
+
+    // the core goes on as before
+    photon_frame(frame, 100);
+    send_frame(frame);
+    wait_rx_done();
+    wait_events();
+    readout(0, 0, "readout after the resets");
+    check_mirror("after the resets", 1);
+    end_case();
+  endtask
+
   initial begin
     start_up();
     build_frames();
@@ -992,6 +1110,8 @@ module cpr_top_tb #(
     case_mirror_apb_reset();
     case_counts_across_readouts();
     case_rx_reset_held_back();
+    case_core_reset_peer_clocks_stopped();
+    case_link_up_figures();
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
     if (cases_failed != 0) $fatal(1, "cpr_top_tb: %0d cases failed", cases_failed);
     $finish;
