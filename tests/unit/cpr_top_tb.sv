@@ -873,12 +873,13 @@ module cpr_top_tb #(
     int mismatches = 0;
     realtime rise;
     string from = after_backup ? "the back-up" : "the hold";
+    string line;
     begin_case(name);
     photon_frame(frame, 300);
     photon_frame(next, 300);
-    $display({"INFO %s: output held after %0d beats, rx reset %0d core_clk cycles after %s, ",
-              "output back %0d cycles after the reset"}, name, stop_beats, reset_cycles, from,
-             restart_cycles);
+    line = $sformatf("INFO %s: output held after %0d beats, rx reset %0d core_clk cycles after %s",
+                     name, stop_beats, reset_cycles, from);
+    $display("%s, output back %0d cycles after the reset", line, restart_cycles);
 
     fresh_core("core reset before the frame");
     apb_read(DROPPED_BEATS, dropped_before);
@@ -1000,6 +1001,7 @@ module cpr_top_tb #(
     longint last_core = -1;
     longint last_apb = -1;
     int polls = 0;
+    string line;
     do begin
       apb_read(STATUS, status);
       if (!status[LINK_UP]) begin
@@ -1009,9 +1011,9 @@ module cpr_top_tb #(
       polls++;
     end while (!status[LINK_UP] && polls < 500);
     check(status[LINK_UP], $sformatf("%s: LINK_UP never returned", what));
-    $display({"FIGURE LANES=%0d LINK_UP after %s: 1 at %0d core_clk / %0d apb_clk cycles after ",
-              "the rise, 0 at %0d / %0d"}, LANES, what, sample_core_edges - rise_core,
-             sample_apb_edges - rise_apb, last_core, last_apb);
+    line = $sformatf("FIGURE LANES=%0d LINK_UP after %s: 1 at %0d core_clk / %0d apb_clk cycles",
+                     LANES, what, sample_core_edges - rise_core, sample_apb_edges - rise_apb);
+    $display("%s after the rise, 0 at %0d / %0d", line, last_core, last_apb);
     check(sample_core_edges - rise_core >= 16,
           $sformatf("%s: LINK_UP 1 within %0d core_clk cycles of the rise", what,
                     sample_core_edges - rise_core));
