@@ -447,16 +447,24 @@ domain is reset. A rising port releases the domain 16 core_clk cycles later
 through the domain's own synchronizer. Each port must be low for at least
 200 ns, and the ports may overlap in any way. A reset of one domain alone
 clears that domain and its side of each link, and changes another domain
-only through the link, on that domain's clock: an rx reset aborts the frame
+only through the link, on that domain's clock. A core reset also resets the
+peer side of each link and buffer, which leaves that reset through its own
+domain's synchronizer on its own clock. An rx reset aborts the frame
 being read, an out reset loses the words in the event buffer, an apb reset
 clears the registers and pending commands but not the settings in use, and a
 core reset clears the pipeline and the bin memories (a 512-cycle clear) but
 never the calibration memories. The Interface chapter, section Resets, gives
 the full rules.
 
-Recovery and removal slack is positive on every asynchronous reset pin at
-slow and fast. The worst figures per domain are in ``reset_report.txt`` and
-in the README.
+Recovery and removal are timed at slow and fast on every asynchronous
+reset pin that a distribution stage or the core's synchronizer releases, and
+the slack is positive on each. The 12 flip-flops of the synchronizers and
+distribution stages of the rx, out, apb and apb peer chains are reset from
+the core clock across a crossing and have no removal check; each holds its
+reset value at its input when the release comes, except a synchronizer's
+first stage, which the second stage waits for. The reset report names them
+and fails on any other pin without a removal check. The worst figures per
+domain are in ``reset_report.txt`` and in the README.
 
 Scan
 ----

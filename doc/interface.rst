@@ -98,6 +98,9 @@ A frame is 512 beats in row order: beat *b* holds row ``b / 8`` and the
 columns ``8 (b mod 8)`` to ``8 (b mod 8) + 7``, pixel *i* of the beat in
 column ``8 (b mod 8) + i``. The beat that carries ``px_sof`` = 1 is beat 0.
 The block counts beats itself and reads ``px_sof`` only to find beat 0.
+The core reads the beats in the order taken. The pixel buffer holds at most
+17 beats that the port has taken and the core has not read, and the frame
+rules count beats read.
 
 - A beat with ``px_sof`` = 1 always starts a new frame. If the previous
   frame had not reached beat 511, it is aborted (see `Aborted frames`_).
@@ -219,8 +222,8 @@ in order of region and then bin, and a trailer.
      - other fields
    * - header
      - 00
-     - 59:44 readout number (0 after a core reset), 43:28 frame number at
-       the trigger, 27:0 zero
+     - 59:44 readout number, the value of ``READOUT_COUNT`` when the readout
+       was taken, 43:28 frame number at the trigger, 27:0 zero
    * - bin
      - 01
      - 59:56 region, 55:48 bin, 47:32 zero, 31:0 count
@@ -361,14 +364,20 @@ buffer whatever the count. Write-only registers read as 0. An access ends with
 - it writes ``COMMAND`` with ``COMMIT`` = 1 while ``COMMIT_PENDING`` is 1,
   or with ``READOUT`` = 1 while ``READOUT_PENDING`` is 1, or with either
   bit set while ``LINK_UP`` is 0;
-- it writes ``CAL_COMMAND`` while ``CAL_BUSY`` or with both bits set, or
-  while ``LINK_UP`` is 0.
+- it writes ``CAL_COMMAND`` with a bit set while ``CAL_BUSY`` is 1 or
+  ``LINK_UP`` is 0, or with both bits set.
 
 A write of ``COMMAND`` or ``CAL_COMMAND`` with no bit set ends with OKAY and
 does nothing, also while ``CAL_BUSY`` is 1. ``CLEAR_LINK_LOST`` alone is
 accepted while ``LINK_UP`` is 0. ``LINK_UP`` is 1 while the handshakes
 between the apb and the core domains are working, which is not the case
 during a reset of either domain or while their link is being reset.
+``LINK_UP`` is 1 again within 24 core_clk and 24 apb_clk cycles after the
+later of ``core_rst_n`` and ``apb_rst_n`` rises, while the core clock runs.
+
+``COMMIT_PENDING``, ``READOUT_PENDING`` and ``CAL_BUSY`` fall within 4
+apb_clk cycles after the core acts: a commit at its trigger, a readout when
+its trailer is written, a calibration access when it is done.
 
 When the link goes down, for a reset of either domain, every pending
 ``COMMIT``, ``READOUT`` and calibration access is cancelled and its status
@@ -376,9 +385,14 @@ bit cleared, and ``LINK_LOST`` is set. It stays 1 until a write of
 ``CLEAR_LINK_LOST``, so that software can tell that requests were lost and
 must be made again. An apb reset clears ``LINK_LOST`` with the other
 registers, so it reads 0 after an apb reset and is set only by a link that
-goes down while the apb domain is out of reset. A readout cut by a core reset ends without a trailer.
-After a core reset the settings in use are the reset values of the settings
-registers, and ``COMMIT_FRAME`` is 0.
+goes down while the apb domain is out of reset. A readout cut by a core
+reset ends without a trailer. After a core reset the settings in use are the
+reset values of the settings registers, and ``COMMIT_FRAME`` is 0.
+
+The link closes within 4 core_clk cycles after a reset port falls, and a
+trigger sampled before that may still take a pending ``COMMIT`` or
+``READOUT``. A calibration access that the core has started is made or cut,
+so its pixel holds its old or its new word.
 
 Status mirror
 ~~~~~~~~~~~~~
@@ -389,6 +403,10 @@ never waits for the core clock. A refresh takes at most 8 apb_clk cycles
 while the core clock runs; the mirror holds its last values while the core
 clock is stopped. ``MIRROR_VALID`` is 0, and the mirror reads as its reset
 values, from a reset of either domain until the first refresh after it.
+
+A seed is counted in ``CLUSTER_COUNT`` or ``REJECT_COUNT`` as it enters the
+cluster queue, before its event leaves; a frame in ``FRAME_COUNT`` when its
+first beat is read; a beat in ``DROPPED_BEATS`` when it is dropped.
 
 Settings and commits
 --------------------
@@ -401,9 +419,14 @@ frame whose first beat is read after that trigger. Every frame is decided
 with the settings that were in force when its first beat was read.
 ``COMMIT_FRAME`` then gives that frame's number.
 
-A trigger is a rising edge of ``frame_trigger``, sampled on core_clk: a cycle
-in which it is 1 after a cycle in which it was 0. A trigger that comes while
-the core clock is stopped, or while the core is in reset, is not seen.
+A trigger is a rising edge of ``frame_trigger``, sampled on core_clk: a
+cycle in which it is 1 after a cycle in which it was 0. The core acts on a
+trigger 3 core_clk cycles after the edge that samples it. If ``CORE_STOP``
+stops the clock before then, the commit or readout is taken when the clock
+returns, and ``COMMIT_PENDING`` stays 1 until then. A trigger sampled within
+4 core_clk cycles after a write of ``CORE_STOP`` = 1 may be missed. A
+trigger that comes while the core clock is stopped, or while the core is in
+reset, is not seen.
 
 A commit or readout request whose APB access ends at least 6 core_clk
 periods before the core_clk edge that first samples ``frame_trigger`` = 1 is
@@ -450,15 +473,17 @@ Clock stop
 ----------
 
 ``CORE_STOP`` = 1 stops the core clock at its root gate within 4 core_clk
-cycles, and ``CORE_STOPPED`` shows when it has stopped. ``CORE_STOPPED`` is
-also 1 during a core reset, when the gated clock is held stopped. The gate is glitch
-free, so the clock stops and restarts on whole cycles. While it is stopped,
-the pixel buffer fills and then holds ``px_ready`` at 0, words already in the
-event buffer still leave, APB accesses go on (commands are accepted and stay
-pending, and the mirror holds its values), and triggers are not seen, also
-when ``frame_trigger`` is still 1 when the clock returns. When
-``CORE_STOP`` returns to 0 the core goes on where it stopped, and no beat,
-event or count is lost.
+cycles, and ``CORE_STOPPED`` shows when it has stopped. ``CORE_STOPPED``
+follows within 3 core_clk and 3 apb_clk cycles of the write of
+``CORE_STOP``, and the clock runs again within 3 core_clk cycles of the
+write of 0. ``CORE_STOPPED`` is also 1 during a core reset, when the gated
+clock is held stopped. The gate is glitch free, so the clock stops and
+restarts on whole cycles. While it is stopped, the pixel buffer fills and
+then holds ``px_ready`` at 0, words already in the event buffer still leave,
+APB accesses go on (commands are accepted and stay pending, and the mirror
+holds its values), and triggers are not seen, also when ``frame_trigger`` is
+still 1 when the clock returns. When ``CORE_STOP`` returns to 0 the core
+goes on where it stopped, and no beat, event or count is lost.
 
 When rx_clk or out_clk stops, the other domains go on. A stopped rx_clk
 ends the pixel stream without aborting the frame. A stopped out_clk fills
@@ -472,9 +497,12 @@ Each domain has its own reset port. A reset is seen first by the core
 clock, which must run during every reset: a falling reset port is
 synchronized there, the neighbouring domains then close their side of each
 link to the domain, and 16 core_clk cycles later the domain is reset
-asynchronously. A rising reset port releases the domain 16 core_clk cycles
-later, through the domain's own synchronizer on its own clock. A domain
-whose clock is stopped leaves reset when its clock returns.
+asynchronously. At power-up a port may fall before the clocks start; the
+reset acts once core_clk runs, and the port must then stay low for its
+minimum length with core_clk running. A rising reset port releases the
+domain 16 core_clk cycles later, through the domain's own synchronizer on
+its own clock. A domain whose clock is stopped leaves reset when its clock
+returns.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +523,9 @@ whose clock is stopped leaves reset when its clock returns.
      - the out domain and the event buffer; words in the buffer are lost
      - 16 out_clk cycles (200 ns)
    * - ``apb_rst_n``
-     - the apb domain: registers, shadows, pending commands and the mirror
+     - the apb domain: registers, shadows, pending commands and the mirror;
+       a readout that the core has already taken runs to its trailer, and
+       only ``READOUT_PENDING`` is cleared
      - 10 apb_clk cycles (200 ns)
 
 Each minimum length is 200 ns, counted in the slowest clock that the reset
@@ -517,7 +547,10 @@ The core's delayed assertion also resets the peer side of every link and
 buffer, which is already closed and cleared when the peer's clock runs. A
 peer whose clock is stopped is therefore closed before its next edge, and no
 transfer happens while the core is in reset. The only exception is a peer
-clock that returns within one core_clk cycle of that assertion.
+clock that returns within one core_clk cycle of that assertion. The peer
+side leaves this reset through its own domain's synchronizer on its own
+clock once the core's reset is released, so a peer whose clock is stopped
+stays in reset until its clock returns.
 
 A port stays open for a short time after a reset port falls, until the
 early warning has closed it: ``px_ready`` for at most 4 core_clk and 3

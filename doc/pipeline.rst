@@ -32,11 +32,18 @@ that is, from the early warning until the domain's reset has been released
 at the sequencer. The sequencer's flip-flops have no reset; the minimum reset
 length flushes them.
 
-``reset_sync`` (one per domain, on the domain clock): two flip-flops reset by
-``assert_n``, with 1 at the input. ``reset_distribution`` (on the domain
-clock): one flip-flop per floorplan region reset by ``assert_n`` and fed by
-the synchronizer, then a mux that selects the raw reset port while
-``scan_mode`` is 1, so no scan flip-flop drives a reset pin during shift.
+``reset_sync`` (one per chain, on the domain clock): two flip-flops reset by
+the chain's assertion, with 1 at the input. ``reset_distribution`` (on the
+domain clock): one flip-flop per floorplan region reset by the chain's
+assertion and fed by the synchronizer, then a mux that selects the raw reset
+port while ``scan_mode`` is 1, so no scan flip-flop drives a reset pin during
+shift. The core chain is asserted by the core sequencer's ``assert_n``. The
+rx and out chains are asserted by their own sequencer's and the core's
+``assert_n`` (their bypass is the AND of the two ports), since those domains
+hold only the peer sides of their link and buffer. The apb domain has two
+chains: ``u_apb_reset_sync`` for the registers, asserted by the apb
+sequencer alone, and ``u_apb_peer_reset_sync`` for the apb link's peer side,
+asserted by the apb and the core sequencers.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +55,7 @@ the synchronizer, then a mux that selects the raw reset port while
        window, clusters, queue, control, apb link, root gate, trigger edge),
        ``north_east`` (banks 0 to 3), ``south_east`` (banks 4 to 7, dispatch,
        readout, arbiter, event buffer write side, out link)
-   * - rx, out, apb
+   * - rx, out, apb, apb peer
      - one each
 
 Clock gating
@@ -416,11 +423,13 @@ open. The core's reset clears its ``peer_down`` synchronizer to 0, so the
 core side never takes a reset value for the peer's acknowledgement.
 
 The peer side of each link (``link_peer_side``, and for rx and out the
-peer's side of the buffer) is reset by the peer's reset and also by the
-core's ``assert_n``. The apb side's handshakes are cleared through the link
-only, since apb_clk does not stop. A running peer is already closed and cleared by then, so this
-changes nothing for it; a peer whose clock is stopped is closed before its
-next edge and cannot take a transfer while the core is in reset.
+peer's side of the buffer) is reset by a chain on the peer's clock that both
+the peer's and the core's sequencer assert, so it is released by the peer's
+own distribution stage. The apb registers' handshakes are cleared through
+the link only. A running peer is already closed and cleared when the core's
+assertion arrives, so it changes nothing for it; a peer whose clock is
+stopped is closed before its next edge, cannot take a transfer while the
+core is in reset, and leaves reset when its clock returns.
 
 Each side offers ``link_open`` (it may transfer) and ``link_clear`` (it must
 hold its state of the link cleared, synchronously). A buffer or handshake
@@ -510,6 +519,12 @@ beats 0 to 7, and one more with beat 0 of row 65 that only completes the
 decisions of row 63 beat 7), unless it is aborted. ``command_ready`` comes
 from the pipeline's credit for the cluster queue, so that no cluster is ever
 dropped; at ``LANES`` = 4 a beat also takes two cycles.
+
+An abort is issued when the command register is free, and no beat is read
+while one is due. ``command_ready`` can hold the register for longer than
+the rx link takes to close and open again, so a closure of the link during
+a frame is kept in ``link_closed`` until its abort has been issued, and the
+beats taken after the rx reset are dropped as beats outside a frame.
 
 Settings travel with every command and every decision, so each stage uses
 the settings of the frame that it works on.

@@ -82,7 +82,9 @@ per pixel per frame, all in one bin: about 205 clusters a frame, which the
 cluster queue passes one a cycle and the bank's merge queue folds into one
 address. The testbench's sustained workload measures the rx_clk cycles from
 the first to the last accepted beat of the slowest frame, with a target of
-512.
+512. The target holds for clusters spread over the frame. The cluster queue
+passes one cluster a core_clk cycle, so a denser burst fills its 32 entries
+and then holds ``px_ready`` at 0.
 
 The lane count ``LANES`` accepts 4 and 8. At 4 a beat takes two core cycles
 and a frame 1,024, which still meets the 100 kHz frame rate, and the

@@ -267,7 +267,7 @@ macros.
      - 0
      - 1.832
      - "Release 1.3", "Kit's full DRC deck on the release 1.3 layout"
-   * - release 2.0, first layout with the clock gates (a3677c3 and 2a0d3d1)
+   * - release 2.0, first layout with the clock gates (995f2ea and 2a0d3d1)
      - sign-off PASS; own clock check failed (core_clk 3.097 ns)
      - +0.45
      - 0.00
