@@ -996,7 +996,8 @@ module cpr_top_tb #(
 
   // LINK_UP polled back to back from a reset port's rise. The figures count core_clk and apb_clk
   // edges from the rise to the sample of the first read of 1, and of the last read of 0
-  task automatic link_up_after_rise(string what, longint rise_core, longint rise_apb);
+  task automatic link_up_after_rise(string what, longint rise_core, longint rise_apb,
+                                    int least_core);
     logic [31:0] status;
     longint last_core = -1;
     longint last_apb = -1;
@@ -1014,36 +1015,72 @@ module cpr_top_tb #(
     line = $sformatf("FIGURE LANES=%0d LINK_UP after %s: 1 at %0d core_clk / %0d apb_clk cycles",
                      LANES, what, sample_core_edges - rise_core, sample_apb_edges - rise_apb);
     $display("%s after the rise, 0 at %0d / %0d", line, last_core, last_apb);
-    check(sample_core_edges - rise_core >= 16,
-          $sformatf("%s: LINK_UP 1 within %0d core_clk cycles of the rise", what,
-                    sample_core_edges - rise_core));
+    check(sample_core_edges - rise_core >= least_core,
+          $sformatf("%s: LINK_UP 1 within %0d core_clk cycles of the rise, expected at least %0d",
+                    what, sample_core_edges - rise_core, least_core));
   endtask
 
-  // core reset with rx_clk and out_clk stopped low; they return well after it has ended
+  // core reset with rx_clk and out_clk stopped low, px_ready at 1 and an event held at the port
+  // by evt_ready; the clocks return well after the reset has ended
   task automatic case_core_reset_peer_clocks_stopped();
     cpr_frame frame = new();
+    cpr_frame held = new();
     logic [31:0] status;
     int open_ports = 0;
+    realtime ready_closed = -1.0;
+    realtime valid_closed = -1.0;
     begin_case("core_reset_peer_clocks_stopped");
     photon_frame(frame, 200);
+    photon_frame(held, 12);
     wait_rx_done();
     wait_events();
+
+    hold_output(1);
+    send_frame(held);
+    wait_rx_done();
     rx_running = 0;
     out_running = 0;
     #50.0;
+    check(px_ready && evt_valid, $sformatf("bench: px_ready %0d and evt_valid %0d at the clock stop",
+                                           px_ready, evt_valid));
 
-    // both ports stay closed from the delayed assertion until their clocks return
-    core_reset_pulse();
-    for (int k = 0; k < 50; k++) begin
-      if (px_ready || evt_valid) open_ports++;
-      #100.0;
-    end
-    check(open_ports == 0, $sformatf("px_ready or evt_valid 1 in %0d of 50 samples, clocks stopped",
+    // with their clocks stopped only the delayed assertion, 16 core_clk cycles after the fall, can
+    // close the ports, and they stay closed until the clocks return
+    fork
+      core_reset_pulse();
+      begin
+        realtime fall;
+        @(negedge core_rst_n);
+        fall = $realtime;
+        while ($realtime - fall < 160.0) begin
+          if (ready_closed < 0.0 && !px_ready) ready_closed = $realtime - fall;
+          if (valid_closed < 0.0 && !evt_valid) valid_closed = $realtime - fall;
+          #0.5;
+        end
+        for (int k = 0; k < 60; k++) begin
+          if (px_ready || evt_valid) open_ports++;
+          #100.0;
+        end
+      end
+    join
+    $display("INFO px_ready 0 at %0.1f ns and evt_valid 0 at %0.1f ns after the fall of core_rst_n",
+             ready_closed, valid_closed);
+    check(ready_closed >= 120.0 && ready_closed <= 128.5,
+          $sformatf("px_ready 0 at %0.1f ns after the fall, not at the 16th core_clk edge",
+                    ready_closed));
+    check(valid_closed >= 120.0 && valid_closed <= 128.5,
+          $sformatf("evt_valid 0 at %0.1f ns after the fall, not at the 16th core_clk edge",
+                    valid_closed));
+    check(open_ports == 0, $sformatf("px_ready or evt_valid 1 in %0d of 60 samples, clocks stopped",
                                      open_ports));
     apb_read(STATUS, status);
     check(status[LINK_UP], "LINK_UP is 0 after the core reset with rx_clk and out_clk stopped");
     check(status[LINK_LOST], "LINK_LOST is 0 after the core reset");
 
+    // the held frame's events are lost with the event buffer. out_clk is stopped low, so
+    // evt_ready is raised without waiting for an edge
+    model.events.delete();
+    evt_ready = 1;
     rx_running = 1;
     out_running = 1;
     wait_status(LINK_UP, 1, "after the peer clocks returned");
@@ -1064,10 +1101,19 @@ module cpr_top_tb #(
     end_case();
   endtask
 
-  // LINK_UP after a core reset and after an apb reset, every clock running
+  // LINK_UP and px_ready after a core reset, and LINK_UP after an apb reset, every clock running.
+  // Each lower bound adds the release 16 core_clk cycles after the rise, the released chain's
+  // synchronizer and distribution stage, the core side's peer_down synchronizer, and the peer
+  // side's core_down synchronizer and peer_down register. After a core reset that is 21 core_clk
+  // cycles and then at least 2 peer clock cycles (188 ns for px_ready, 208 ns or 26 core_clk cycles
+  // for LINK_UP). After an apb reset it is 16 core_clk and 5 apb_clk cycles, 28 core_clk cycles
+  localparam realtime READY_AFTER_CORE_RESET = 188.0;
+
   task automatic case_link_up_figures();
     longint rise_core;
     longint rise_apb;
+    realtime rise;
+    realtime ready_after = -1.0;
     logic [31:0] status;
     cpr_frame frame = new();
     begin_case("link_up_figures");
@@ -1075,9 +1121,22 @@ module cpr_top_tb #(
     wait_events();
 
     core_reset_pulse();
+    rise = $realtime;
     rise_core = core_edges;
     rise_apb = apb_edges;
-    link_up_after_rise("a core reset", rise_core, rise_apb);
+    fork
+      begin
+        for (int waited = 0; waited < 2000 && !px_ready; waited++) #1.0;
+        if (px_ready) ready_after = $realtime - rise;
+      end
+      link_up_after_rise("a core reset", rise_core, rise_apb, 26);
+    join
+    $display("FIGURE LANES=%0d px_ready after a core reset: 1 at %0.1f ns after the rise", LANES,
+             ready_after);
+    check(ready_after >= 0.0, "px_ready never returned after the core reset");
+    check(ready_after < 0.0 || ready_after >= READY_AFTER_CORE_RESET,
+          $sformatf("px_ready 1 at %0.1f ns after the rise of core_rst_n, expected at least %0.1f",
+                    ready_after, READY_AFTER_CORE_RESET));
     wait_status(MIRROR_VALID, 1, "after the core reset");
     wait_status(CLEAR_DONE, 1, "after the core reset");
     apb_write(COMMAND, 32'd4, "CLEAR_LINK_LOST");
@@ -1089,7 +1148,7 @@ module cpr_top_tb #(
     apb_rst_n = 1;
     rise_core = core_edges;
     rise_apb = apb_edges;
-    link_up_after_rise("an apb reset", rise_core, rise_apb);
+    link_up_after_rise("an apb reset", rise_core, rise_apb, 28);
     wait_status(MIRROR_VALID, 1, "after the apb reset");
     apb_read(STATUS, status);
     check(!status[LINK_LOST], "LINK_LOST is 1 after an apb reset");
