@@ -1133,8 +1133,7 @@ module cpr_top_tb #(
     join
     $display("FIGURE LANES=%0d px_ready after a core reset: 1 at %0.1f ns after the rise", LANES,
              ready_after);
-    check(ready_after >= 0.0, "px_ready never returned after the core reset");
-    check(ready_after < 0.0 || ready_after >= READY_AFTER_CORE_RESET,
+    check(ready_after >= READY_AFTER_CORE_RESET,
           $sformatf("px_ready 1 at %0.1f ns after the rise of core_rst_n, expected at least %0.1f",
                     ready_after, READY_AFTER_CORE_RESET));
     wait_status(MIRROR_VALID, 1, "after the core reset");
