@@ -643,3 +643,54 @@ layout. Two serious and three minor faults were found.
      - A class of its own, from the port through buffers and inverters, in
        the bound and in the repair.
      - ``make crosstalk-bound`` (scan_mode class)
+
+Release 2.2 abort and reset release
+-----------------------------------
+
+The release 2.2 change (an rx link closure held until its abort, the peer
+sides released through their own domain's chain) was reviewed against the
+requirements, the Interface chapter's rules on aborted frames and resets,
+and the reset report of the new layout. Two serious faults of release 2.1
+led to it, and one minor fault remains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - A1
+     - While a held event output keeps the command register full, the rx
+       link can close and open again before frame control next looks at
+       it. No abort is issued, and the beats taken after the rx reset are
+       read as the rest of the frame, giving events for seeds that no frame
+       holds and no count of the dropped beats.
+     - serious
+     - Frame control keeps the closure in ``link_closed`` until the abort
+       issues. No other one-time condition of the core is sampled only when
+       a slot is free.
+     - top-level unit bench, the five ``rx_reset_*`` cases at 8 and 4 lanes
+       (each failed on release 2.1's RTL)
+   * - A2
+     - The core's delayed assertion released the peer side of each link on
+       core_clk, so 55 flip-flops of rx, out and apb had no removal check,
+       and the reset report printed them as information.
+     - serious
+     - The peer sides are released by a distribution stage on their own
+       clock (the rx and out chains take both assertions, apb has a peer
+       chain), and the reset report fails on any reset pin without a removal
+       check but the 12 release stages it names.
+     - reset report; link unit bench (release on the third edge of the
+       peer's own clock); top-level unit bench
+       ``core_reset_peer_clocks_stopped``
+   * - A3
+     - A new base keeps the revision byte of ``ID`` at 0x02, so software
+       cannot tell release 2.2 from 2.1 by ``ID``.
+     - minor
+     - Not fixed. The revision byte counts metal revisions of a base, and
+       the locked testbench expects 0x02 of a base; the README names the
+       release.
+     - none; open item
