@@ -318,7 +318,7 @@ spacing of the kit; the largest, TopMetal1 fill to TopMetal1, is 3.0 um.
 
 The kit's density deck, run by ``make density`` and judged rule by rule
 among the project's own checks, passes every rule of the owned layers on
-release 2.1. The chip's 800 um windows across the edge see these densities:
+release 2.2. The chip's 800 um windows across the edge see these densities:
 
 .. list-table::
    :header-rows: 1
@@ -331,38 +331,38 @@ release 2.1. The chip's 800 um windows across the edge see these densities:
      - kit's limits (%)
    * - Activ
      - 30.11
-     - 37.92
-     - 36.09
+     - 37.87
+     - 36.11
      - 35 to 55, window 25 to 65
    * - GatPoly
      - 17.59
-     - 22.04
-     - 20.96
+     - 22.10
+     - 21.06
      - at least 15
    * - Metal1
      - 26.39
-     - 45.28
-     - 40.36
+     - 45.26
+     - 40.30
      - 35 to 60, window 25 to 75
    * - Metal2
      - 17.43
-     - 38.06
-     - 26.14
+     - 38.24
+     - 26.66
      - 35 to 60, window 25 to 75
    * - Metal3
      - 20.07
-     - 39.29
-     - 26.38
+     - 39.14
+     - 26.72
      - 35 to 60, window 25 to 75
    * - Metal4
      - 20.48
-     - 43.08
-     - 30.70
+     - 43.15
+     - 30.76
      - 35 to 60, window 25 to 75
    * - Metal5
      - 13.80
-     - 52.37
-     - 37.24
+     - 52.39
+     - 37.06
      - 35 to 60, window 25 to 75
    * - TopMetal1
      - 26.95
@@ -374,7 +374,7 @@ The extractor reads no fill, so the parasitics of the views and of
 sign-off hold none. ``make fill-timing`` bounds its effect by extracting the
 layout with every metal fill shape taken as grounded wiring, which holds
 more capacitance than floating fill; its figures are estimates (Runs,
-"Release 2.1", section Fill). The revision flow takes the metal fill out
+"Release 2.2", section Fill). The revision flow takes the metal fill out
 before it routes the moved nets and draws it again with the same rules.
 
 Clocks
@@ -559,29 +559,33 @@ The flow's last stage repairs the routed layout against the same bound. It
 extracts as sign-off does, gives twice the minimum spacing to every net of
 a path that fails the bound and to every net over the glitch bound, and
 repairs setup at slow with every coupling doubled and hold at fast with
-none. On release 2.1 setup at slow in ``func`` is +0.457 ns nominal and
-+0.215 ns under the bound, and hold at fast +0.090 ns nominal and +0.077 ns
-under the bound (the ``scan_out[2]`` port, timed against its output delay);
-into the memories' inputs hold at fast is +0.124 ns nominal and +0.116 ns
-bounded. In ``shift`` the bound gives +2.647 ns of setup and +0.104 ns of
-hold. Every endpoint keeps non-negative slack. Runs, "Release 2.1", gives the figures per mode and the worst paths.
+none. On release 2.2 setup at slow in ``func`` is +0.468 ns nominal and
++0.237 ns under the bound, and hold at fast +0.109 ns nominal and +0.105 ns
+under the bound; into the memories' inputs hold at fast is +0.132 ns
+nominal and +0.112 ns bounded. In ``shift`` the bound gives +2.351 ns of
+setup and +0.102 ns of hold. Every endpoint keeps non-negative slack.
+Runs, "Release 2.2", gives the figures per mode and the worst paths.
 
 Each clock, asynchronous reset, ``scan_en`` and ``scan_mode`` net has a
 glitch bound: the supply times its share of coupling in ground, coupling
 and the loads' pin capacitance, which treats the net as floating. A net
 above a quarter of the supply gets twice the minimum spacing. On release
-2.1 every such net lies below a quarter of the supply. The worst are 0.264
-V (clock), 0.262 V (reset), 0.266 V (``scan_en``) and 0.224 V
-(``scan_mode``) of 1.08 V at slow, and 0.282, 0.305, 0.304 and 0.241 V of
-1.32 V at fast. Since the extraction books a spaced wire's coupling as
+2.2 one such net stays above a quarter of the supply with that spacing:
+the ``scan_en`` net net33442, 0.536 V of 1.08 V at slow and 0.633 V of
+1.32 V at fast, with about half its capacitance in coupling that the
+spacing does not remove. The bound lists it and counts no driver, so the
+figure overstates its glitch. The worst of the others are 0.234 V (clock),
+0.267 V (reset), 0.266 V (``scan_en``) and 0.224 V (``scan_mode``) of
+1.08 V at slow, and 0.255, 0.319, 0.306 and 0.251 V of 1.32 V at
+fast. Since the extraction books a spaced wire's coupling as
 ground, the figures of the spaced nets read low (see above).
 
 Not checked
 -----------
 
 - Sign-off's DRC runs without the kit's extra rules. The kit's whole deck
-  ran on the filled GDS of release 2.1 (Runs, "Kit's full DRC deck on the
-  release 2.1 layout"). The off-grid pins inside the four 1P macros stay
+  ran on the filled GDS of release 2.2, its extra rules unfinished (Runs,
+  "Kit's full DRC deck on the release 2.2 layout"). The off-grid pins inside the four 1P macros stay
   open with the kit's macro. The deck flags M2.c1 inside the 2P macro
   whenever a layout holds it in two orientations (in deep mode only), so a
   chip that places further 2P macros in another orientation than R0 may see

@@ -330,6 +330,16 @@ macros.
      - 0
      - 1.828
      - "Release 2.1"
+   * - release 2.2, abort kept after an rx reset, peer sides released on
+       their own clocks (9744f96)
+     - release sign-off (PASS), recorded first; released
+     - +0.47
+     - 0.00
+     - +0.11 (functional, fast)
+     - 63 tracks
+     - 0
+     - 1.808
+     - "Release 2.2"
 
 The targets ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
 ``gds`` (the final DEF, netlist and GDS, after the ECO stage),
