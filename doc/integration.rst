@@ -584,8 +584,8 @@ Not checked
 -----------
 
 - Sign-off's DRC runs without the kit's extra rules. The kit's whole deck
-  ran on the filled GDS of release 2.2, its extra rules unfinished (Runs,
-  "Kit's full DRC deck on the release 2.2 layout"). The off-grid pins inside the four 1P macros stay
+  ran on the filled GDS of release 2.2 (Runs, "Kit's full DRC deck on the
+  release 2.2 layout"). The off-grid pins inside the four 1P macros stay
   open with the kit's macro. The deck flags M2.c1 inside the 2P macro
   whenever a layout holds it in two orientations (in deep mode only), so a
   chip that places further 2P macros in another orientation than R0 may see
