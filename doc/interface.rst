@@ -439,9 +439,10 @@ Readout
 A write of ``READOUT`` requests a readout, and ``READOUT_PENDING`` is 1 from
 then until the readout's trailer has been written. The request is taken at
 the next trigger once the clear of the bin memories after a core reset has
-ended. The readout then waits until every cluster decided from the frames
-whose last beat was read before the trigger has been counted, and reads and
-clears all bins, region by region. Pixel intake goes on meanwhile.
+ended and no earlier readout is running. The readout then waits until every
+cluster decided from the frames whose last beat was read before the trigger
+has been counted, and reads and clears all bins, region by region. Pixel
+intake goes on meanwhile.
 
 Every count is in exactly one readout. A bin holds every count added before
 the readout reads it, and a count added later goes to the next readout. When
